@@ -10,6 +10,7 @@ include flow/layout.mk
 -include tools/sim.mk
 -include scripts/checks.mk
 -include scripts/handoff.mk
+-include scripts/power.mk
 
 .PHONY: all rom cases model-check unit function early route-check route-check-bad equiv-routed ci signoff lock
 

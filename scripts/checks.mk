@@ -143,36 +143,6 @@ ir-sources-bad: $(CHECK_DIR)/inputs/final.def
 	sed '/^ *- VSS (/,/;$$/ s/ M7 / M6 /' $< > $(CHECK_DIR)/bad/ir_sources.def
 	$(call expect_failure,ir-sources,$(ir_sources) $(CHECK_DIR)/bad/ir_sources.def -o $(CHECK_DIR)/bad/ir_sources.toml)
 
-# power runs: a full run gives the verdict and the window, a second run traces that window
-$(POWER_DIR)/bench.f: $(CHECK_MODELS) $(POWER_NETLIST) tb/spey_dpc_tb.sv tb/power_trace_tb.sv
-	@mkdir -p $(@D)
-	@printf '%s\n' $^ > $@
-
-$(POWER_RUNS:%=$(POWER_DIR)/%.log): $(POWER_DIR)/%.log: $(POWER_DIR)/bench.f
-	@echo "power: $* run on $(if $(POWER_ROUTED),$(CHECK_DEF),$(CHECK_SYNTH))"
-	@$(call check_sim_run,$<,spey_dpc_tb,+test=$* +period_ns=$(POWER_PERIOD_NS)) > $@.new 2>&1 \
-	  || { grep -m 5 -e MISMATCH -e ERROR $@.new; exit 1; }
-	@mv $@.new $@
-
-$(POWER_RUNS:%=$(POWER_DIR)/%.vcd): $(POWER_DIR)/%.vcd: $(POWER_DIR)/%.log
-	@from=$$(sed -n 's/^FIGURE power_from_ns //p' $<); to=$$(sed -n 's/^FIGURE power_to_ns //p' $<); \
-	  test -n "$$from" -a -n "$$to" || { echo "power: no window in $<"; exit 1; }; \
-	  echo "power: tracing the $* run from $$from to $$to ns"; \
-	  $(call check_sim_run,$(POWER_DIR)/bench.f,power_trace_tb,+test=$* +period_ns=$(POWER_PERIOD_NS) \
-	    +trace_file=$@.new +trace_from_ns=$$from +trace_to_ns=$$to) > $(POWER_DIR)/$*.trace.log 2>&1 \
-	  || { tail -n 3 $(POWER_DIR)/$*.trace.log; exit 1; }
-	@mv $@.new $@
-
-power_ratio = $(PYTHON) scripts/power_ratio.py --design $(POWER_INPUT) --sdc $(LAYOUT_SDC) --out $(POWER_DIR)
-
-check-power: $(POWER_INPUT) $(POWER_RUNS:%=$(POWER_DIR)/%.vcd)
-	$(power_ratio) $(filter %.vcd,$^)
-
-# The workload's own trace, given as the idle run, is 100% of the workload.
-check-power-bad: $(POWER_INPUT) $(POWER_RUNS:%=$(POWER_DIR)/%.vcd)
-	$(call expect_failure,check-power,$(power_ratio) --label bad_ $(POWER_DIR)/workload.vcd $(POWER_DIR)/workload.vcd \
-	  $(POWER_DIR)/quarter.vcd)
-
 # four-state reset check, with its simulator rules in tools/sim.mk
 check-reset4: reset-check-rtl reset-check-netlist
 

@@ -107,23 +107,6 @@ $(HANDOFF_WORK)/port_timing_%.txt: $(LAYOUT_DIR)/final.odb $(HANDOFF_DIR)/spey_d
 	  $(HANDOFF_PNR) scripts/port_timing.tcl > $(HANDOFF_WORK)/logs/port_timing_$*.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_WORK)/logs/port_timing_$*.log; exit 1; }
 
-# power of each run on the routed block, from the project's traces of the routed netlist
-$(HANDOFF_WORK)/power/%.instances.tsv: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/spey_dpc_typical.spef $(HANDOFF_FUNC_SDC) \
-    $(POWER_DIR)/%.vcd scripts/handoff_power.tcl flow/settings.tcl
-	@mkdir -p $(@D) $(HANDOFF_WORK)/logs
-	@echo "handoff: power of the $* run, log in $(HANDOFF_WORK)/logs/power_$*.log"
-	@POWER_DB=$< POWER_SPEF=$(LAYOUT_DIR)/spey_dpc_typical.spef POWER_SDC=$(HANDOFF_FUNC_SDC) POWER_VCD=$(POWER_DIR)/$*.vcd \
-	  POWER_SCOPE=power_trace_tb/bench/dut POWER_OUT=$(HANDOFF_WORK)/power/$* \
-	  $(HANDOFF_PNR) scripts/handoff_power.tcl > $(HANDOFF_WORK)/logs/power_$*.log 2>&1 \
-	  || { tail -n 20 $(HANDOFF_WORK)/logs/power_$*.log; exit 1; }
-
-$(HANDOFF_POWER:%=$(HANDOFF_DIR)/%) &: $(POWER_RUNS:%=$(HANDOFF_WORK)/power/%.instances.tsv) scripts/handoff_power.py \
-    $(SIGNOFF_CONFIG)
-	@test -n "$(POWER_ROUTED)" || { echo "handoff: FAIL, the power runs are not on the routed netlist"; exit 1; }
-	$(PYTHON) scripts/handoff_power.py --power $(HANDOFF_WORK)/power --runs $(POWER_DIR) --netlist $(CHECK_NETLIST) \
-	  --design $(LAYOUT_DIR)/final.odb --spef $(LAYOUT_DIR)/spey_dpc_typical.spef --sdc $(HANDOFF_FUNC_SDC) \
-	  --config $(SIGNOFF_CONFIG) --commit $(HANDOFF_COMMIT) --run "$(HANDOFF_RUN)" --out $(HANDOFF_DIR)
-
 # views against each other, the integration notes and the block's own port timing
 handoff_check = $(PYTHON) scripts/check_views.py --lef $(1) \
   --liberty slow=$(2) fast=$(HANDOFF_DIR)/spey_dpc_fast.lib \
