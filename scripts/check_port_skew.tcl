@@ -122,36 +122,46 @@ if {[dict size $port_registers] == 0} {
 }
 puts "check_port_skew: [dict size $port_registers] port registers"
 
-# With SKEW_BREAK, write a copy of the parasitics in which the clock wire of one port register has ten
-# thousand times its resistance, and stop.
+# With SKEW_BREAK, write a copy of the parasitics in which the wire into the clock pin of one port
+# register has 200 kilohms more, which delays that register by about 60 ps at the slow corner, and stop.
 if {[info exists ::env(SKEW_BREAK)]} {
   set register [lindex [lsort [dict keys $port_registers]] 0]
   set net [get_full_name [get_nets -of_objects [get_pins $register/CLK]]]
   set source [open $::env(SKEW_SPEF)]
   set copy [open $::env(SKEW_BREAK) w]
-  set key $net
+  set net_key $net
+  set register_key $register
+  set ohms 1.0
   set inside 0
   set section ""
-  set scaled 0
+  set raised 0
   while {[gets $source line] >= 0} {
-    if {[regexp {^(\*\d+) (\S+)$} $line -> index name] && [string map {\\ ""} $name] eq $net} {
-      set key $index
+    if {[regexp {^\*R_UNIT (\S+) (K?)OHM} $line -> unit kilo]} {
+      set ohms [expr {$unit * ($kilo eq "K" ? 1000.0 : 1.0)}]
+    } elseif {[regexp {^(\*\d+) (\S+)$} $line -> index name]} {
+      set name [string map {\\ ""} $name]
+      if {$name eq $net} {
+        set net_key $index
+      } elseif {$name eq $register} {
+        set register_key $index
+      }
     } elseif {[regexp {^\*D_NET (\S+)} $line -> name]} {
-      set inside [expr {$name eq $key || [string map {\\ ""} $name] eq $net}]
+      set inside [expr {$name eq $net_key || [string map {\\ ""} $name] eq $net}]
     } elseif {$inside && [regexp {^\*(\w+)} $line -> section]} {
       set inside [expr {$section ne "END"}]
-    } elseif {$inside && $section eq "RES" && [regexp {^(\d+ \S+ \S+ )(\S+)(.*)$} $line -> head value tail]} {
-      set line $head[format %.6g [expr {$value * 1e4}]]$tail
-      incr scaled
+    } elseif {$inside && $section eq "RES" && [regexp {^(\d+ (\S+) (\S+) )(\S+)(.*)$} $line -> head from to value tail]
+              && "$register_key:CLK" in [list $from $to]} {
+      set line $head[format %.6g [expr {$value + 2e5 / $ohms}]]$tail
+      incr raised
     }
     puts $copy $line
   }
   close $source
   close $copy
-  if {!$scaled} {
-    fail "no resistance of $net in $::env(SKEW_SPEF)"
+  if {!$raised} {
+    fail "no wire into $register/CLK on $net in $::env(SKEW_SPEF)"
   }
-  puts "check_port_skew: wrote $::env(SKEW_BREAK) with $scaled resistances of $net, the clock wire of $register, ten thousand times larger"
+  puts "check_port_skew: wrote $::env(SKEW_BREAK) with 200 kilohms more on the wire of $net into $register/CLK"
   exit 0
 }
 
@@ -214,7 +224,7 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
 }
 
 if {$failures > 0} {
-  puts "check_port_skew: FAIL, $failures port register arrivals more than $limit ps from their clock's mean at the $corner corner"
+  puts "check_port_skew: FAIL at the $corner corner, $failures port registers more than $limit ps from their clock's mean arrival"
   exit 1
 }
 puts "check_port_skew: PASS, every port register within $limit ps of its clock's mean arrival at the $corner corner"

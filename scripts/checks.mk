@@ -118,7 +118,7 @@ check-port-skew: $(SKEW_INPUTS)
 	  $(call skew_run,$<,$$corner,$(CHECK_DIR)/inputs/$$corner.spef) > $(CHECK_DIR)/port_skew_$$corner.log 2>&1 \
 	    || status=1; grep '^check_port_skew\|^  ' $(CHECK_DIR)/port_skew_$$corner.log; done; exit $$status
 
-# The clock wire of one port register gets ten thousand times its resistance in a copy of the slow parasitics.
+# The wire into the clock pin of one port register gets 200 kilohms more in a copy of the slow parasitics.
 check-port-skew-bad: $(SKEW_INPUTS)
 	@mkdir -p $(CHECK_DIR)/bad
 	$(call expect_failure,check-port-skew,{ \
