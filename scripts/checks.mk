@@ -166,3 +166,16 @@ check-scan-bad: $(CHECK_NETLIST) $(CHECK_MODELS) $(CHECK_DIR)/inputs/chains.txt 
 	$(PYTHON) scripts/netlist_cut.py $< $(CHECK_DIR)/bad/scan.v \
 	  "$$(awk '/^chain 3 /{n = int($$4 / 2); next} n && --n == 0 {print $$1; exit}' $(CHECK_DIR)/inputs/chains.txt | tr -d '\\')" SI
 	$(call expect_failure,check-scan,$(scan_shift) --out $(CHECK_DIR)/bad/scan $(CHECK_DIR)/bad/scan.v)
+
+# drop map of the last whole sign-off run's IR check, for the integration notes
+IR_RUN ?= build/signoff/spey_dpc
+IR_MAP = doc/ir_drop.png
+IR_RUN_LABEL ?= run in $(IR_RUN)
+
+.PHONY: ir-map
+
+ir-map:
+	@$(call check_input,$(IR_RUN)/ir/VDD.voltage.csv)
+	@$(call check_input,$(IR_RUN)/ir/VSS.voltage.csv)
+	QT_QPA_PLATFORM=offscreen klayout -z -r scripts/ir_drop_map.py -rd run=$(IR_RUN) -rd sources=$(IR_SOURCES) -rd out=$(IR_MAP) \
+	  -rd title="spey_dpc static drop at full load, fed at the top's M8 crossings (VDD M8 from y = $(IR_OFFSET) um), $(IR_RUN_LABEL)"
