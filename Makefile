@@ -67,6 +67,9 @@ equiv-routed: $(LAYOUT_DIR)/final.odb
 ci: model-check unit bench-four-state function synth equiv layout layout-check layout-check-bad early layout-final route-check route-check-bad equiv-routed
 
 # the whole sign-off on a clean build, then the project's own checks
+# A release gives SIGNOFF_FLAGS=--release, so that the same run also meets the release bars.
+SIGNOFF_FLAGS ?=
+
 signoff: layout-gds layout-views
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/spey_dpc
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/spey_dpc
 	$(MAKE) -k checks
