@@ -8,6 +8,7 @@ include tools/tools.mk
 include tools/synth.mk
 include flow/layout.mk
 -include tools/sim.mk
+-include tb/formal/survivors.mk
 -include scripts/checks.mk
 -include scripts/handoff.mk
 -include scripts/power.mk

@@ -360,7 +360,10 @@ a cycle, into the free half of a double-buffered table, so the rotations of
 the next cell are ready before its first beat is due. The entries have no
 reset. After a data path reset or a drain both halves count as empty, and
 the correction reads a half only once all twelve of its entries have been
-written again, so whatever a half held before is never used.
+written again, so whatever a half held before is never used. A data path
+reset stops a fill at once. A fill with a phase in flight may still write
+its entry at the first edge of the reset, and after that no entry is
+written until the next rotation start.
 
 The correction reads the 24 rows of the cell in channel order and rotates
 both samples of each beat by the entry of its slot (row r belongs to slot

@@ -287,6 +287,161 @@ module spey_dpc_tb;
     end
   end
 
+`ifdef INTERNAL_CHECKS
+  // ---------------------------------------------------------------------------
+  // internal checks
+  // These read the RTL's own signals. A netlist keeps none of these names, and sign-off's
+  // mutants run on a flattened copy without them, so only RTL runs that define
+  // INTERNAL_CHECKS compile this part.
+
+  localparam int PAIR_HOLD = 12;
+  localparam int LANE_HOLD = 7;
+  localparam int DECISION_HOLD = 9;
+
+  // cycles since each unit's last work, and whether one was seen since the data path reset
+  typedef enum int {PAIR_GATE, LANE_GATE, DECISION_GATE} unit_gate_t;
+  int gate_since [3];
+  bit gate_known [3];
+
+  // rotation table fills and the entries written since each half was last emptied
+  bit fill_active;
+  bit fill_half;
+  int fill_slot;
+  logic [1:0][SLOTS-1:0] entries_written;
+  bit clear_before;
+
+  // data path resets that stopped a fill with a phase in flight
+  int fill_resets;
+  bit reset_before;
+
+  initial begin
+    gate_since = '{0, 0, 0};
+    gate_known = '{0, 0, 0};
+    fill_active = 0;
+    fill_half = 0;
+    fill_slot = 0;
+    entries_written = '0;
+    clear_before = 0;
+    fill_resets = 0;
+    reset_before = 0;
+  end
+
+  // Check one unit gate for a cycle. The hold after a data path reset is not judged, because the
+  // reset opens the gate by itself and the hold that follows it is not specified.
+  function automatic void check_gate(input unit_gate_t gate, input string unit, input int hold, input logic work,
+                                     input logic clear, input logic enable);
+    if (dut.dsp_reset === 1'b1) begin
+      gate_known[gate] = 0;
+    end
+    if (work === 1'b1) begin
+      gate_since[gate] = 0;
+      gate_known[gate] = 1;
+    end
+    else if (gate_since[gate] <= hold) begin
+      gate_since[gate]++;
+    end
+    if (work === 1'b1 || clear === 1'b1) begin
+      if (enable !== 1'b1) begin
+        fail($sformatf("%s gate enable %b in a cycle with work %b or clear %b", unit, enable, work, clear));
+      end
+    end
+    else if (gate_known[gate]) begin
+      if (gate_since[gate] <= hold && enable !== 1'b1) begin
+        fail($sformatf("%s gate closed %0d cycles after the last work, expected open for %0d", unit, gate_since[gate], hold));
+      end
+      if (gate_since[gate] > hold && enable !== 1'b0) begin
+        fail($sformatf("%s gate enable %b %0d cycles after the last work, expected closed after %0d", unit, enable,
+                       gate_since[gate], hold));
+      end
+    end
+  endfunction
+
+  // Values are read between edges. Each cycle's values decide what the next edge does.
+  always @(negedge clk_dsp) begin : unit_gates
+    if (checks_on) begin
+      check_gate(PAIR_GATE, "pair path", PAIR_HOLD, dut.pair_active, dut.clear, dut.u_pair_gate.enable);
+      check_gate(LANE_GATE, "lanes", LANE_HOLD, dut.product_valid, dut.clear, dut.u_lane_gate.enable);
+      check_gate(DECISION_GATE, "decision", DECISION_HOLD,
+                 dut.metric_valid | dut.rotation_start | dut.rotation_active | dut.issue_valid, dut.clear,
+                 dut.u_decision_gate.enable);
+    end
+  end
+
+  // The rst_dsp run must reset the data path while a fill has a phase in flight.
+  function automatic void check_fill_resets();
+    if (test_name == "rst_dsp" && fill_resets == 0) begin
+      fail("no data path reset fell inside a rotation fill with a phase in flight");
+    end
+  endfunction
+
+  // Both halves are empty after a data path reset or a drain. A fill writes the twelve entries of
+  // the half that its rotation start names, in slot order, and nothing else writes the table. The
+  // correction reads a half only once all twelve entries have been written since it was emptied.
+  always @(negedge clk_dsp) begin : rotation_halves
+    bit write;
+    int slot;
+    if (checks_on) begin
+      if (clear_before && (dut.u_decision_queue.half_ready !== 2'b00 || dut.u_decision_queue.half_used !== 2'b00)) begin
+        fail($sformatf("rotation halves ready %b used %b after a data path reset or drain, expected empty",
+                       dut.u_decision_queue.half_ready, dut.u_decision_queue.half_used));
+      end
+
+      // entry written at the coming edge
+      write = dut.u_decision_gate.enable === 1'b1 && dut.u_rotation_table.rom_valid === 1'b1;
+      slot = int'(dut.u_rotation_table.write_slot);
+      if (write) begin
+        if (!fill_active) begin
+          fail($sformatf("rotation table entry %0d of half %b written outside a fill", slot, dut.u_rotation_table.half));
+        end
+        else if (dut.u_rotation_table.half !== fill_half || slot != fill_slot) begin
+          fail($sformatf("rotation table writes entry %0d of half %b, expected entry %0d of half %b",
+                         slot, dut.u_rotation_table.half, fill_slot, fill_half));
+        end
+        else begin
+          entries_written[fill_half][slot] = 1'b1;
+          fill_slot++;
+          fill_active = fill_slot < SLOTS;
+        end
+      end
+
+      // correction issue and newly ready halves
+      if (dut.issue_valid === 1'b1 && entries_written[dut.issue_half] !== '1) begin
+        fail($sformatf("correction issues from half %b with entries %012b written", dut.issue_half,
+                       entries_written[dut.issue_half]));
+      end
+      for (int half = 0; half < 2; half++) begin
+        if (dut.u_decision_queue.half_ready[half] === 1'b1 && entries_written[half] !== '1) begin
+          fail($sformatf("rotation half %0d ready with entries %012b written", half, entries_written[half]));
+        end
+      end
+
+      // data path reset that stops a fill
+      if (dut.dsp_reset === 1'b1 && !reset_before && fill_active
+          && (dut.u_rotation_table.phase_valid === 1'b1 || dut.u_rotation_table.rom_valid === 1'b1)) begin
+        fill_resets++;
+        note("data path reset during a rotation fill with a phase in flight");
+      end
+      reset_before = dut.dsp_reset === 1'b1;
+
+      // fill started at the coming edge
+      if (dut.clear === 1'b1) begin
+        fill_active = 0;
+        entries_written = '0;
+      end
+      else if (dut.rotation_start === 1'b1) begin
+        if (fill_active) begin
+          fail("rotation start during a fill");
+        end
+        fill_active = 1;
+        fill_half = dut.rotation_half;
+        fill_slot = 0;
+        entries_written[fill_half] = '0;
+      end
+      clear_before = dut.clear === 1'b1;
+    end
+  end
+`endif
+
   // ---------------------------------------------------------------------------
   // ingress driver
 
@@ -1080,6 +1235,9 @@ module spey_dpc_tb;
       if (mon_active) begin
         fail($sformatf("output slab %0d stopped at cell %0d beat %0d", out_slabs_started, mon_cell, mon_beat));
       end
+`ifdef INTERNAL_CHECKS
+      check_fill_resets();
+`endif
       note($sformatf("%0d errors", error_count));
       if (error_count == 0) begin
         $display("BENCH PASS");
@@ -1226,7 +1384,9 @@ module spey_dpc_tb;
       wait_out_position(1, 20, 20000);
 
       // reset between clk_dsp edges
-      dsp_sync();
+      // The wait puts the reset inside a rotation table fill, while a phase is still in flight, so
+      // that the reset has to stop a fill.
+      dsp_wait(75);
       in_abort = 1;
       pending_slabs.delete();
       pending_cycles.delete();
