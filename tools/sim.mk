@@ -46,9 +46,10 @@ bench: $(BENCH_BUILD)/verilator/bench
 # four-state runs in Poppy
 POPPY ?= poppy
 
+# The four-state runs read the RTL, so they also compile the bench's internal checks.
 $(BENCH_BUILD)/bench.f: $(BENCH_FILES)
 	@mkdir -p $(BENCH_BUILD)
-	printf '%s\n' $(BENCH_FILES) > $@
+	{ echo +define+INTERNAL_CHECKS; printf '%s\n' $(BENCH_FILES); } > $@
 
 bench-four-state: $(BENCH_BUILD)/bench.f
 	@failed=0; \
