@@ -102,15 +102,18 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/gds.hash
 # driving cells, so that neither another corner nor an assumed driver leaks into the arcs.
 $(LAYOUT_DIR)/views.hash: $(views_inputs)
 
+# The shift mode has its slow and fast views, with the func views under their first names.
 $(VIEW_DIR)/spey_dpc.lef: $(LAYOUT_DIR)/views.hash
 	@mkdir -p $(VIEW_DIR)/constraints $(LAYOUT_DIR)/logs
-	@for sdc in $(LAYOUT_SDC) constraints/spey_dpc_common.sdc; do \
+	@for sdc in $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) constraints/spey_dpc_common.sdc; do \
 	  grep -v '^set_driving_cell' $$sdc > $(VIEW_DIR)/constraints/$$(basename $$sdc); done
-	@for corner in lef $(VIEW_CORNERS); do \
-	  echo "layout: running views $$corner, log in $(LAYOUT_DIR)/logs/views_$$corner.log"; \
-	  LAYOUT_STAGE=views VIEW_CORNER=$$corner LAYOUT_FUNC_SDC=$(VIEW_DIR)/constraints/$$(basename $(LAYOUT_SDC)) \
-	    $(PNR) flow/views.tcl > $(LAYOUT_DIR)/logs/views_$$corner.log 2>&1 \
-	    || { tail -n 30 $(LAYOUT_DIR)/logs/views_$$corner.log; rm -f $@; exit 1; }; \
+	@for view in lef $(VIEW_CORNERS:%=func_%) shift_slow shift_fast; do \
+	  mode=$${view%_*}; corner=$${view##*_}; sdc=$(LAYOUT_SDC); log=views_$$corner; \
+	  if [ $$mode = shift ]; then sdc=$(LAYOUT_SHIFT_SDC); log=views_$$view; fi; \
+	  echo "layout: running views $$view, log in $(LAYOUT_DIR)/logs/$$log.log"; \
+	  LAYOUT_STAGE=views VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_SDC=$(VIEW_DIR)/constraints/$$(basename $$sdc) \
+	    $(PNR) flow/views.tcl > $(LAYOUT_DIR)/logs/$$log.log 2>&1 \
+	    || { tail -n 30 $(LAYOUT_DIR)/logs/$$log.log; rm -f $@; exit 1; }; \
 	done
 
 $(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/placed.def flow/picture.tcl

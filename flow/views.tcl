@@ -63,14 +63,17 @@ if {$corner eq "lef"} {
   exit
 }
 
-# one corner alone, its parasitics and the constraints without driving cells
+# one mode and corner alone, its parasitics and the constraints without driving cells
 foreach lib [corner_libs $corner] {
   read_liberty $lib
 }
 read_db $directory/final.odb
 read_spef $directory/spey_dpc_$corner.spef
 set ::clock_tree_built 1
-read_sdc $::env(LAYOUT_FUNC_SDC)
+read_sdc $::env(VIEW_SDC)
 
-write_timing_model -library_name spey_dpc_$corner -cell_name spey_dpc $view_dir/spey_dpc_$corner.lib
-puts "views: wrote $view_dir/spey_dpc_$corner.lib"
+# The func views keep their first names, so that their content stays as released.
+set mode $::env(VIEW_MODE)
+set name [expr {$mode eq "func" ? "spey_dpc_$corner" : "spey_dpc_${mode}_$corner"}]
+write_timing_model -library_name $name -cell_name spey_dpc $view_dir/$name.lib
+puts "views: wrote $view_dir/$name.lib, $mode mode"

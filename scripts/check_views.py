@@ -249,9 +249,49 @@ def read_verilog_ports(path):
                                                  text, re.M):
         for name in names.split(','):
             ports[name.strip()] = (direction, (int(msb), int(lsb)) if msb else None)
-    instances = set(re.findall(r'^\s*[A-Za-z_]\w*\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(', text, re.M))
-    instances -= {'module'}
+    instances = {name: master for master, name in
+                 re.findall(r'^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(', text, re.M) if master != 'module'}
     return header.group(1), ports, instances
+
+
+# Physical-only cells: fill, tap, decap, end cap and antenna cells, by their LEF class or name.
+PHYSICAL_CLASSES = ('CORE SPACER', 'CORE WELLTAP', 'CORE ANTENNACELL', 'ENDCAP')
+PHYSICAL_NAMES = ('FILLER*', 'TAPCELL*', 'DECAP*', 'ENDCAP*', 'ANTENNA*')
+
+
+def physical_masters(paths):
+    masters = set()
+    for path in paths:
+        macro = None
+        for line in open(need(path)):
+            words = line.replace(';', ' ').split()
+            if words[:1] == ['MACRO'] and len(words) > 1:
+                macro = words[1]
+            elif words[:1] == ['CLASS'] and macro and ' '.join(words[1:]).startswith(PHYSICAL_CLASSES):
+                masters.add(macro)
+    if not masters:
+        fail(f'no physical-only cell in {", ".join(paths)}')
+    return masters
+
+
+def is_physical(master, masters):
+    return master in masters or any(fnmatch.fnmatchcase(master, pattern) for pattern in PHYSICAL_NAMES)
+
+
+def check_netlists(check, instances, supply_instances, masters):
+    check.say('netlists: the logical one without physical-only cells, the supply one with them')
+    physical = sorted(name for name, master in instances.items() if is_physical(master, masters))
+    kinds = sorted({instances[name] for name in physical})
+    check.expect(not physical, f'netlist: no physical-only cell among its {len(instances)} instances'
+                 + (f', {len(physical)} found of {kinds[:4]}: {physical[:3]}' if physical else ''))
+    logical = {name: master for name, master in instances.items() if not is_physical(master, masters)}
+    supply_logical = {name: master for name, master in supply_instances.items() if not is_physical(master, masters)}
+    supply_physical = len(supply_instances) - len(supply_logical)
+    differ = sorted(set(logical.items()) ^ set(supply_logical.items()))
+    check.expect(not differ, f'supply netlist: the same {len(logical)} logical instances and masters as the netlist'
+                 + (f', differing in {len(differ)}: {[name for name, _ in differ[:3]]}' if differ else ''))
+    check.expect(supply_physical > 0, f'supply netlist: {supply_physical} physical-only cells for LVS, of '
+                 f'{len({supply_instances[name] for name in supply_instances if name not in supply_logical})} masters')
 
 
 # ports of each view
@@ -468,7 +508,7 @@ def clock_times(text):
 
 def read_own_timing(path):
     text = open(need(path)).read()
-    corner = re.match(r'corner (\S+)', text)
+    corner = re.match(r'corner (\S+)(?: mode (\S+))?', text)
     if corner is None:
         fail(f'{path}: no corner line')
     blocks = [block.partition('\n') for block in re.split(r'^### ', text, flags=re.M)[1:]]
@@ -513,7 +553,7 @@ def read_own_timing(path):
                 own[(words[1], clock, 'late', rf)] = ('ps', late, '')
         elif words[0] != 'clock':
             fail(f'{path}: unread block {head}')
-    return corner.group(1), own
+    return f'{corner.group(2) or "func"}_{corner.group(1)}', own
 
 
 def model_timing(view):
@@ -539,8 +579,9 @@ PESSIMISTIC = {'setup': 1, 'hold': 1, 'late': 1, 'early': -1}
 LABELS = {'setup': 'setup', 'hold': 'hold', 'late': 'clock to output, late', 'early': 'clock to output, early'}
 
 
-def check_timing(check, corner, view, own, tolerance, pessimism):
-    check.say(f'port timing at {corner}: Liberty against the block in its own session')
+def check_timing(check, view_key, view, own, tolerance, pessimism):
+    corner = view_key.replace('_', ' ')
+    check.say(f'port timing in {corner}: Liberty against the block in its own session')
     check.say('  inputs at 0 ps clock and data slew with the derates, outputs at 0 ps clock slew and their own '
               'load without them')
     model = model_timing(view)
@@ -577,6 +618,76 @@ def check_timing(check, corner, view, own, tolerance, pessimism):
     return rows
 
 
+# port slacks of the hand-off SDC alone against the signed-off constraints
+
+def slack_value(text, path, number):
+    if text == 'none':
+        return None
+    try:
+        return float(text)
+    except ValueError:
+        fail(f'{path} line {number}: slack {text} is not a number')
+
+
+def read_slacks(path):
+    rows = {}
+    unread = None
+    for number, line in enumerate(open(need(path)), 1):
+        words = line.split()
+        if not words or words[0].startswith('#') or words[0] == 'port':
+            continue
+        if words[0] == 'unread':
+            unread = line.split(None, 1)[1].strip() if len(words) > 1 else 'no reason given'
+            continue
+        if len(words) != 5:
+            fail(f'{path} line {number}: unread row')
+        port, direction, clock, setup, hold = words
+        rows[(port, clock)] = (direction, slack_value(setup, path, number), slack_value(hold, path, number))
+    if not rows and unread is None:
+        fail(f'{path}: no port rows')
+    return unread, rows
+
+
+def check_slacks(check, key, signed_path, alone_path, limit):
+    label = key.replace('_', ' ')
+    check.say(f'port slacks in {label}: the hand-off SDC alone against the signed-off constraints')
+    signed_unread, signed = read_slacks(signed_path)
+    if signed_unread:
+        fail(f'{signed_path}: the signed-off constraints were not read: {signed_unread}')
+    unread, alone = read_slacks(alone_path)
+    check.expect(unread is None, f'{label}: the hand-off SDC read in a fresh session from the hand-off folder alone'
+                 + (f', refused: {unread}' if unread else ''))
+    if unread is not None:
+        return None
+    missing = sorted(set(signed) - set(alone))
+    extra = sorted(set(alone) - set(signed))
+    check.expect(not missing and not extra, f'{label}: the same {len(signed)} ports and clocks as signed off'
+                 + (f', missing {missing[:4]}' if missing else '') + (f', extra {extra[:4]}' if extra else ''))
+    largest = (0.0, None)
+    beyond = []
+    for row in sorted(set(signed) & set(alone)):
+        if signed[row][0] != alone[row][0]:
+            beyond.append(f'{row[0]} {alone[row][0]} against {signed[row][0]}')
+            continue
+        for index, kind in ((1, 'setup'), (2, 'hold')):
+            ours, theirs = alone[row][index], signed[row][index]
+            if (ours is None) != (theirs is None):
+                beyond.append(f'{row[0]} {kind} {"untimed" if ours is None else "timed"} alone, '
+                              f'{"untimed" if theirs is None else "timed"} as signed off')
+                continue
+            if ours is None:
+                continue
+            difference = abs(ours - theirs)
+            if difference >= largest[0]:
+                largest = (difference, f'{row[0]} {kind} ({ours:+.3f} ps alone, {theirs:+.3f} ps signed off)')
+            if difference > limit:
+                beyond.append(f'{row[0]} {row[1]} {kind} {ours:+.3f} ps alone against {theirs:+.3f} ps')
+    check.expect(not beyond, f'{label}: worst setup and hold slack of every port within {limit:g} ps, largest '
+                 f'difference {largest[0]:.3f} ps' + (f' at {largest[1]}' if largest[1] else '')
+                 + (f'; {len(beyond)} beyond: ' + '; '.join(beyond[:4]) if beyond else ''))
+    return largest[0]
+
+
 # planted failures
 
 def break_view(kind, source, target):
@@ -596,6 +707,22 @@ def break_view(kind, source, target):
         at = text.index('\n  OBS') + match.end(1)
         text = text[:at] + '     RECT  3.100 0.000 3.200 10.000 ;\n' + text[at:]
         print(f'check_views: an M7 obstruction put on bundle 1 in {target}')
+    elif kind == 'physical':
+        text, count = re.subn(r'^endmodule', ' FILLER_ASAP7_75t_L planted_filler ();\nendmodule', text, count=1, flags=re.M)
+        if not count:
+            fail(f'{source}: no endmodule')
+        print(f'check_views: a fill cell put into the logical netlist in {target}')
+    elif kind == 'sdc-source':
+        lines = text.split('\n')
+        lines[2:2] = ['source /opt/signoff/sdc.tcl']
+        text = '\n'.join(lines)
+        print(f'check_views: {target} sources /opt/signoff/sdc.tcl')
+    elif kind == 'sdc-delay':
+        match = re.search(r'^set_input_delay -clock \S+ -max (-?[\d.]+) \[get_ports m_axis_tready\]', text, re.M)
+        if match is None:
+            fail(f'{source}: no -max input delay on m_axis_tready')
+        text = text[:match.start(1)] + f'{float(match.group(1)) + 20.0:.3f}' + text[match.end(1):]
+        print(f'check_views: m_axis_tready -max input delay raised by 20 ps in {target}')
     elif kind == 'timing':
         match = re.search(r'(pin\("s_axis_tvalid"\)(?:.|\n)*?setup_rising;\s*\n\s*rise_constraint\(\w+\) \{\s*\n\s*values\(")(-?[\d.]+)', text)
         text = text[:match.start(2)] + f'{float(match.group(2)) - 20.0:.2f}' + text[match.end(2):]
@@ -606,8 +733,12 @@ def break_view(kind, source, target):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--lef')
-    parser.add_argument('--liberty', nargs='+', help='CORNER=FILE for each corner')
-    parser.add_argument('--timing', nargs='+', help="CORNER=FILE, the block's own port timing")
+    parser.add_argument('--liberty', nargs='+', help='MODE_CORNER=FILE for each mode and corner')
+    parser.add_argument('--timing', nargs='+', help="MODE_CORNER=FILE, the block's own port timing")
+    parser.add_argument('--slacks', nargs='+', default=[],
+                        help='MODE_CORNER=SIGNED,ALONE: port slack tables of the signed-off and the hand-off SDC')
+    parser.add_argument('--slack-limit', type=float, default=1.0,
+                        help='largest difference in ps between the two port slacks')
     parser.add_argument('--netlist')
     parser.add_argument('--supply-netlist')
     parser.add_argument('--settings', default='flow/settings.tcl')
@@ -618,7 +749,8 @@ def main():
                         help='largest difference in ps where the view is harder to meet than the block')
     parser.add_argument('--report', help='file for the results')
     parser.add_argument('--break', nargs=3, dest='broken', metavar=('KIND', 'SOURCE', 'BROKEN'),
-                        help='write a broken copy: pin-edge or bundle (LEF), direction (netlist), timing (Liberty)')
+                        help='write a broken copy: pin-edge or bundle (LEF), direction or physical (netlist), '
+                        'timing (Liberty), sdc-source or sdc-delay (hand-off SDC)')
     args = parser.parse_args()
     if args.broken:
         break_view(*args.broken)
@@ -628,23 +760,23 @@ def main():
 
     report = []
     check = Check(report)
-    corners = dict(item.split('=', 1) for item in args.liberty)
+    libraries = dict(item.split('=', 1) for item in args.liberty)
     timings = dict(item.split('=', 1) for item in args.timing)
-    if set(corners) != set(timings):
-        fail(f'Liberty corners {sorted(corners)} and timing corners {sorted(timings)} differ')
+    if set(libraries) != set(timings):
+        fail(f'Liberty views {sorted(libraries)} and timing views {sorted(timings)} differ')
 
-    check.say(f'reading {args.lef}, {args.netlist}, {args.supply_netlist} and {", ".join(corners.values())}')
+    check.say(f'reading {args.lef}, {args.netlist}, {args.supply_netlist} and {", ".join(libraries.values())}')
     macro = read_abstract(args.lef)
     module, ports, instances = read_verilog_ports(args.netlist)
     supply_module, supply_ports, supply_instances = read_verilog_ports(args.supply_netlist)
-    views = {corner: liberty_view(path) for corner, path in corners.items()}
+    views = {key: liberty_view(path) for key, path in libraries.items()}
 
     # the netlist is the reference for names, directions and buses
     supplies = {name for name, pin in macro['pins'].items() if pin['use'] in ('POWER', 'GROUND')}
     signal_supply_ports = {name: value for name, value in supply_ports.items() if name not in supplies}
     compared = [('netlist', bits_of(ports)), ('LEF', lef_ports(macro)),
                 ('supply netlist', bits_of(signal_supply_ports))]
-    compared += [(f'{corner} Liberty', (view['bits'], view['buses'])) for corner, view in views.items()]
+    compared += [(f'{key.replace("_", " ")} Liberty', (view['bits'], view['buses'])) for key, view in views.items()]
     check_ports(check, compared)
     names = {module, supply_module} | {view['cell'] for view in views.values()}
     check.expect(len(names) == 1, f'one block name in every view: {sorted(names)}')
@@ -652,10 +784,9 @@ def main():
                  all(supply_ports[name][0] == 'inout' for name in supplies),
                  f'supply netlist: {sorted(supplies)} as inout ports')
     check.expect(all(view['supplies'] == supplies for view in views.values()),
-                 f'Liberty supply pins {sorted(supplies)} at every corner')
-    check.expect(instances == supply_instances,
-                 f'the two netlists hold the same {len(instances)} instances'
-                 + (f', differing in {len(instances ^ supply_instances)}' if instances != supply_instances else ''))
+                 f'Liberty supply pins {sorted(supplies)} in every mode and corner')
+    cell_lefs = [os.path.join(args.platform, 'lef', f'asap7sc7p5t_28_{flavor}_1x_220121a.lef') for flavor in ('L', 'R', 'SL')]
+    check_netlists(check, instances, supply_instances, physical_masters(cell_lefs))
 
     check_pins(check, macro)
     layer = BUNDLE_NOTES['layer']
@@ -663,10 +794,17 @@ def main():
                   read_tech(os.path.join(args.platform, 'lef', 'asap7_tech_1x_201209.lef'), layer),
                   read_tracks(os.path.join(args.platform, 'openRoad', 'make_tracks.tcl'), layer))
 
-    for corner in corners:
-        own_corner, own = read_own_timing(timings[corner])
-        check.expect(own_corner == corner, f'own timing file {timings[corner]} is of the {corner} corner')
-        check_timing(check, corner, views[corner], own, args.tolerance, args.pessimism)
+    for key in libraries:
+        own_key, own = read_own_timing(timings[key])
+        check.expect(own_key == key, f'own timing file {timings[key]} is of {key.replace("_", " ")}')
+        check_timing(check, key, views[key], own, args.tolerance, args.pessimism)
+
+    for item in args.slacks:
+        key, _, files = item.partition('=')
+        signed, _, alone = files.partition(',')
+        if not signed or not alone:
+            fail(f'--slacks {item}: give MODE_CORNER=SIGNED,ALONE')
+        check_slacks(check, key, signed, alone, args.slack_limit)
 
     verdict = (f'check_views: FAIL, {check.failures} failures' if check.failures
                else 'check_views: PASS, the views agree with each other, the integration notes and the block')

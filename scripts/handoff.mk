@@ -3,24 +3,29 @@
 HANDOFF_DIR = build/handoff
 HANDOFF_WORK = build/handoff-work
 HANDOFF_PNR = $(PNR_TOOL) -threads 4 -no_splash -exit
+HANDOFF_STA = sta -threads 4 -no_splash -exit
 HANDOFF_CORNERS = slow fast
-HANDOFF_SDC_NAMES = spey_dpc_func.sdc spey_dpc_shift.sdc spey_dpc_common.sdc
-HANDOFF_SDCS = $(HANDOFF_SDC_NAMES:%=$(HANDOFF_DIR)/%)
-HANDOFF_FUNC_SDC = $(HANDOFF_DIR)/spey_dpc_func.sdc
+HANDOFF_MODES = func shift
+HANDOFF_VIEWS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(mode)_%))
+HANDOFF_HELPER = /opt/signoff/sdc.tcl
 
 # Views may differ from the block by this much in ps where they hide delay, and by the second
-# figure where they add it.
+# figure where they add it. A port slack of the hand-off SDC may differ from sign-off's by the third.
 HANDOFF_TOLERANCE ?= 5
 HANDOFF_PESSIMISM ?= 10
+HANDOFF_SLACK_LIMIT ?= 1
 
 # the layout run, by name if given, else by its database
 HANDOFF_RUN ?= final.odb $(shell sha256sum $(LAYOUT_DIR)/final.odb 2>/dev/null | cut -c1-12)
 HANDOFF_COMMIT = $(shell GIT_OPTIONAL_LOCKS=0 git rev-parse HEAD)$(if $(shell GIT_OPTIONAL_LOCKS=0 git status --porcelain),+dirty)
 
-HANDOFF_COPIES = spey_dpc.gds spey_dpc.lef $(HANDOFF_CORNERS:%=spey_dpc_%.lib) spey_dpc.v \
-  $(HANDOFF_CORNERS:%=spey_dpc_%.spef) $(HANDOFF_SDC_NAMES)
+HANDOFF_LIBS = $(HANDOFF_VIEWS:%=spey_dpc_%.lib)
+HANDOFF_SDCS = $(HANDOFF_VIEWS:%=spey_dpc_%.sdc)
+HANDOFF_SLACKS = $(HANDOFF_VIEWS:%=port_slack_%.txt)
+HANDOFF_COPIES = spey_dpc.gds spey_dpc.lef $(HANDOFF_LIBS) $(HANDOFF_CORNERS:%=spey_dpc_%.spef)
 HANDOFF_POWER = power_full.txt power_idle.txt power_partial.txt
-HANDOFF_FILES = $(HANDOFF_COPIES) spey_dpc_pwr.v $(HANDOFF_POWER) clock_insertion.txt spey_dpc_pins.rst check_views.txt
+HANDOFF_FILES = $(HANDOFF_COPIES) spey_dpc.v spey_dpc_pwr.v $(HANDOFF_SDCS) $(HANDOFF_POWER) clock_insertion.txt \
+  spey_dpc_pins.rst check_views.txt $(HANDOFF_SLACKS)
 
 .PHONY: handoff handoff-files handoff-bad handoff-bad-views
 
@@ -31,7 +36,7 @@ handoff: layout-gds layout-views
 
 handoff-files: $(HANDOFF_DIR)/MANIFEST.tsv
 
-# copies of the layout's outputs and of the constraints
+# copies of the layout's outputs
 $(HANDOFF_DIR)/spey_dpc.gds: $(LAYOUT_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
@@ -40,34 +45,105 @@ $(HANDOFF_DIR)/spey_dpc.lef: $(VIEW_DIR)/spey_dpc.lef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/spey_dpc_%.lib: $(VIEW_DIR)/spey_dpc.lef
+# The func views keep their first names in the layout's views folder.
+$(HANDOFF_DIR)/spey_dpc_func_%.lib: $(VIEW_DIR)/spey_dpc.lef
 	@mkdir -p $(@D)
 	@test -s $(VIEW_DIR)/spey_dpc_$*.lib || { echo "handoff: FAIL, no $(VIEW_DIR)/spey_dpc_$*.lib"; exit 1; }
 	cp $(VIEW_DIR)/spey_dpc_$*.lib $@
 
-$(HANDOFF_DIR)/spey_dpc.v: $(LAYOUT_DIR)/spey_dpc.v
+$(HANDOFF_DIR)/spey_dpc_shift_%.lib: $(VIEW_DIR)/spey_dpc.lef
 	@mkdir -p $(@D)
-	@$(call check_whole,$<)
-	cp $< $@
+	@test -s $(VIEW_DIR)/spey_dpc_shift_$*.lib || { echo "handoff: FAIL, no $(VIEW_DIR)/spey_dpc_shift_$*.lib"; exit 1; }
+	cp $(VIEW_DIR)/spey_dpc_shift_$*.lib $@
 
 $(HANDOFF_DIR)/spey_dpc_%.spef: $(LAYOUT_DIR)/final.odb
 	@mkdir -p $(@D)
 	@test -s $(LAYOUT_DIR)/spey_dpc_$*.spef || { echo "handoff: FAIL, no $(LAYOUT_DIR)/spey_dpc_$*.spef"; exit 1; }
 	cp $(LAYOUT_DIR)/spey_dpc_$*.spef $@
 
-# Each mode's file sources the shared one from its own folder, so the three travel together.
-$(HANDOFF_DIR)/spey_dpc_%.sdc: constraints/spey_dpc_%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-
-# netlist with supply pins, in a session that also reads each mode's constraints from the hand-off folder
-$(HANDOFF_DIR)/spey_dpc_pwr.v: $(LAYOUT_DIR)/final.odb scripts/handoff_netlist.tcl flow/settings.tcl $(HANDOFF_SDCS)
+# The logical netlist leaves out the fill and tap cells for timing and simulation. The physical one
+# keeps them, with supply pins, for LVS.
+$(HANDOFF_DIR)/spey_dpc.v $(HANDOFF_DIR)/spey_dpc_pwr.v &: $(LAYOUT_DIR)/final.odb scripts/handoff_netlist.tcl flow/settings.tcl
 	@mkdir -p $(@D) $(HANDOFF_WORK)/logs
-	@echo "handoff: supply netlist, log in $(HANDOFF_WORK)/logs/netlist.log"
-	@HANDOFF_DB=$< HANDOFF_NETLIST=$@ HANDOFF_SDCS="$(HANDOFF_DIR)/spey_dpc_func.sdc $(HANDOFF_DIR)/spey_dpc_shift.sdc" \
+	@echo "handoff: netlists, log in $(HANDOFF_WORK)/logs/netlist.log"
+	@HANDOFF_DB=$< HANDOFF_NETLIST=$(HANDOFF_DIR)/spey_dpc.v HANDOFF_SUPPLY_NETLIST=$(HANDOFF_DIR)/spey_dpc_pwr.v \
 	  $(HANDOFF_PNR) scripts/handoff_netlist.tcl > $(HANDOFF_WORK)/logs/netlist.log 2>&1 \
-	  || { tail -n 20 $(HANDOFF_WORK)/logs/netlist.log; exit 1; }
+	  || { tail -n 20 $(HANDOFF_WORK)/logs/netlist.log; rm -f $(HANDOFF_DIR)/spey_dpc.v $(HANDOFF_DIR)/spey_dpc_pwr.v; exit 1; }
+	@$(call check_whole,$(HANDOFF_DIR)/spey_dpc.v)
+	@$(call check_whole,$(HANDOFF_DIR)/spey_dpc_pwr.v)
 	@grep '^handoff_netlist:' $(HANDOFF_WORK)/logs/netlist.log
+
+# The timer sessions and the SDCs follow the content of their inputs, not their dates.
+handoff_sum = mkdir -p $(@D) && sha256sum $< > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(HANDOFF_WORK)/sums/%.sha256: $(HANDOFF_DIR)/% FORCE
+	@$(handoff_sum)
+
+# The timer sessions read the kit's sequential Liberty with the clock gates' enable condition taken off
+# their clock arcs, as OpenSTA otherwise leaves every register behind a gate untimed in the shift mode.
+HANDOFF_LIBERTY = $(CURDIR)/$(HANDOFF_WORK)/liberty
+HANDOFF_SEQ_LIBS = $(foreach corner,SS FF,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_$(corner)_nldm_*.lib))
+
+$(HANDOFF_WORK)/liberty/stamp: scripts/liberty_gate_arcs.py
+	@test -n "$(HANDOFF_SEQ_LIBS)" || { echo "handoff: FAIL, no sequential Liberty of the kit"; exit 1; }
+	$(PYTHON) scripts/liberty_gate_arcs.py --out $(@D) $(HANDOFF_SEQ_LIBS)
+	@touch $@
+
+# Read a hand-off SDC in a fresh session, in a copy of the hand-off folder where it takes the place of
+# its own file: $(call handoff_alone,MODE,CORNER,SDC,TABLE,NAME). The copy is made of hard links, so the
+# SDC's link is removed before it is written.
+handoff_alone = folder=$(HANDOFF_WORK)/alone/$(5); rm -rf $$folder; mkdir -p $$folder $(HANDOFF_WORK)/logs \
+  && { cp -al $(HANDOFF_DIR)/. $$folder/ 2>/dev/null || cp -a $(HANDOFF_DIR)/. $$folder/; } \
+  && rm -f $$folder/spey_dpc_$(1)_$(2).sdc && cp $(3) $$folder/spey_dpc_$(1)_$(2).sdc \
+  && echo "handoff: $(3) alone in $(1) mode at $(2), log in $(HANDOFF_WORK)/logs/$(5).log" \
+  && TIMING_MODE=$(1) TIMING_CORNER=$(2) TIMING_LIBERTY=$(HANDOFF_LIBERTY) TIMING_FOLDER=$$folder TIMING_SDC=spey_dpc_$(1)_$(2).sdc TIMING_SLACKS=$(4) \
+    TIMING_PATH=$(basename $(4))_path.txt $(HANDOFF_STA) scripts/handoff_alone.tcl > $(HANDOFF_WORK)/logs/$(5).log 2>&1 \
+  && rm -rf $$folder && grep '^handoff_alone:' $(HANDOFF_WORK)/logs/$(5).log \
+  || { tail -n 20 $(HANDOFF_WORK)/logs/$(5).log; rm -rf $$folder; exit 1; }
+
+# Each mode and corner: the signed-off constraints on the hand-off netlist, read as sign-off reads
+# them, give the reference arrivals and port slacks. The hand-off SDC is written from them and then
+# read alone.
+define handoff_view
+$(HANDOFF_WORK)/signed_$(1)_$(2).txt $(HANDOFF_WORK)/arrivals_$(1)_$(2).txt &: $(HANDOFF_WORK)/sums/spey_dpc.v.sha256 \
+    $(HANDOFF_WORK)/sums/spey_dpc_$(2).spef.sha256 constraints/spey_dpc_$(1).sdc constraints/spey_dpc_common.sdc \
+    scripts/handoff_signed.tcl scripts/handoff_slack.tcl flow/settings.tcl $(HANDOFF_WORK)/liberty/stamp
+	@mkdir -p $(HANDOFF_WORK)/logs
+	@echo "handoff: signed-off constraints in $(1) mode at $(2), log in $(HANDOFF_WORK)/logs/signed_$(1)_$(2).log"
+	@TIMING_MODE=$(1) TIMING_CORNER=$(2) TIMING_LIBERTY=$(HANDOFF_LIBERTY) TIMING_NETLIST=$(HANDOFF_DIR)/spey_dpc.v TIMING_SPEF=$(HANDOFF_DIR)/spey_dpc_$(2).spef \
+	  TIMING_SDC=constraints/spey_dpc_$(1).sdc TIMING_ROOT=$(CURDIR) TIMING_HELPER=$(HANDOFF_HELPER) \
+	  TIMING_ARRIVALS=$(HANDOFF_WORK)/arrivals_$(1)_$(2).txt TIMING_SLACKS=$(HANDOFF_WORK)/signed_$(1)_$(2).txt \
+	  TIMING_PATH=$(HANDOFF_WORK)/signed_$(1)_$(2)_path.txt \
+	  $(HANDOFF_STA) scripts/handoff_signed.tcl > $(HANDOFF_WORK)/logs/signed_$(1)_$(2).log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_WORK)/logs/signed_$(1)_$(2).log; exit 1; }
+	@grep '^handoff_signed:' $(HANDOFF_WORK)/logs/signed_$(1)_$(2).log
+
+$(HANDOFF_WORK)/sums/arrivals_$(1)_$(2).sha256: $(HANDOFF_WORK)/arrivals_$(1)_$(2).txt FORCE
+	@$$(handoff_sum)
+
+$(HANDOFF_DIR)/spey_dpc_$(1)_$(2).sdc: $(HANDOFF_WORK)/sums/arrivals_$(1)_$(2).sha256 constraints/spey_dpc_$(1).sdc \
+    constraints/spey_dpc_common.sdc scripts/handoff_sdc.py
+	@mkdir -p $$(@D)
+	$(PYTHON) scripts/handoff_sdc.py --mode $(1) --corner $(2) --constraints constraints/spey_dpc_$(1).sdc \
+	  --helper $(HANDOFF_HELPER) --arrivals $(HANDOFF_WORK)/arrivals_$(1)_$(2).txt --layout "$(HANDOFF_RUN)" --out $$@
+
+$(HANDOFF_WORK)/alone_$(1)_$(2).txt: $(HANDOFF_WORK)/sums/spey_dpc_$(1)_$(2).sdc.sha256 $(HANDOFF_WORK)/sums/spey_dpc.v.sha256 \
+    $(HANDOFF_WORK)/sums/spey_dpc_$(2).spef.sha256 scripts/handoff_alone.tcl scripts/handoff_slack.tcl flow/settings.tcl \
+    $(HANDOFF_WORK)/liberty/stamp
+	@$$(call handoff_alone,$(1),$(2),$(HANDOFF_DIR)/spey_dpc_$(1)_$(2).sdc,$$@,alone_$(1)_$(2))
+
+# the block's own port timing, from the signed-off constraints without driving cells as the views take them
+$(HANDOFF_WORK)/port_timing_$(1)_$(2).txt: $(LAYOUT_DIR)/final.odb $(HANDOFF_DIR)/spey_dpc_$(2).spef \
+    $(HANDOFF_WORK)/constraints/spey_dpc_$(1).sdc $(HANDOFF_WORK)/constraints/spey_dpc_common.sdc \
+    scripts/port_timing.tcl flow/settings.tcl
+	@mkdir -p $$(@D)/logs
+	@echo "handoff: port timing in $(1) mode at $(2), log in $(HANDOFF_WORK)/logs/port_timing_$(1)_$(2).log"
+	@TIMING_MODE=$(1) TIMING_CORNER=$(2) TIMING_DB=$$< TIMING_SPEF=$(HANDOFF_DIR)/spey_dpc_$(2).spef \
+	  TIMING_SDC=$(HANDOFF_WORK)/constraints/spey_dpc_$(1).sdc TIMING_OUT=$$@ \
+	  $(HANDOFF_PNR) scripts/port_timing.tcl > $(HANDOFF_WORK)/logs/port_timing_$(1)_$(2).log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_WORK)/logs/port_timing_$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(mode),$(corner)))))
 
 # pins of the routed DEF, for the integration notes
 $(HANDOFF_DIR)/spey_dpc_pins.rst: $(LAYOUT_DIR)/final.def scripts/pin_table.py
@@ -76,63 +152,66 @@ $(HANDOFF_DIR)/spey_dpc_pins.rst: $(LAYOUT_DIR)/final.def scripts/pin_table.py
 	$(PYTHON) scripts/pin_table.py --def $< --out $@
 
 # clock insertion at each corner, one corner a session
-$(HANDOFF_WORK)/clock_insertion_%.txt: $(LAYOUT_DIR)/final.odb $(HANDOFF_DIR)/spey_dpc_%.spef $(HANDOFF_SDCS) \
+$(HANDOFF_WORK)/clock_insertion_%.txt: $(LAYOUT_DIR)/final.odb $(HANDOFF_DIR)/spey_dpc_%.spef $(HANDOFF_DIR)/spey_dpc_func_%.sdc \
     scripts/clock_insertion.tcl flow/settings.tcl
 	@mkdir -p $(@D)/logs
 	@echo "handoff: clock insertion at $*, log in $(HANDOFF_WORK)/logs/clock_insertion_$*.log"
-	@INSERTION_CORNER=$* INSERTION_DB=$< INSERTION_SPEF=$(HANDOFF_DIR)/spey_dpc_$*.spef INSERTION_SDC=$(HANDOFF_FUNC_SDC) \
+	@INSERTION_CORNER=$* INSERTION_DB=$< INSERTION_SPEF=$(HANDOFF_DIR)/spey_dpc_$*.spef INSERTION_SDC=$(HANDOFF_DIR)/spey_dpc_func_$*.sdc \
 	  INSERTION_OUT=$@ $(HANDOFF_PNR) scripts/clock_insertion.tcl > $(HANDOFF_WORK)/logs/clock_insertion_$*.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_WORK)/logs/clock_insertion_$*.log; exit 1; }
 
 $(HANDOFF_DIR)/clock_insertion.txt: $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/clock_insertion_%.txt)
 	@{ echo "Clock insertion delay of spey_dpc, layout $(HANDOFF_RUN), commit $(HANDOFF_COMMIT)"; echo; \
 	  echo "Each figure is the middle of the early and late arrival of the rising clock edge at a clock pin, from the"; \
-	  echo "clock port, on the extracted parasitics of the corner, with $(HANDOFF_FUNC_SDC) as signed off (its"; \
+	  echo "clock port, on the extracted parasitics of the corner, with the corner's spey_dpc_func_CORNER.sdc (its"; \
 	  echo "driving cells included). Registers leave out the macros and the clock gates. Port registers take or"; \
 	  echo "give port data in the func mode, and their offset counts from the mean of all registers of the clock."; \
 	  echo; cat $^; } > $@
 	@cat $^
 
-# The block's own port timing, one corner a session, from constraints without the driving cells as the views take them.
-$(HANDOFF_WORK)/constraints/%.sdc: $(HANDOFF_DIR)/%.sdc
+# signed-off constraints without the driving cells, as the views take them
+$(HANDOFF_WORK)/constraints/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(HANDOFF_WORK)/port_timing_%.txt: $(LAYOUT_DIR)/final.odb $(HANDOFF_DIR)/spey_dpc_%.spef \
-    $(HANDOFF_SDC_NAMES:%=$(HANDOFF_WORK)/constraints/%) scripts/port_timing.tcl flow/settings.tcl
-	@mkdir -p $(@D)/logs
-	@echo "handoff: port timing at $*, log in $(HANDOFF_WORK)/logs/port_timing_$*.log"
-	@TIMING_CORNER=$* TIMING_DB=$< TIMING_SPEF=$(HANDOFF_DIR)/spey_dpc_$*.spef \
-	  TIMING_SDC=$(HANDOFF_WORK)/constraints/spey_dpc_func.sdc TIMING_OUT=$@ \
-	  $(HANDOFF_PNR) scripts/port_timing.tcl > $(HANDOFF_WORK)/logs/port_timing_$*.log 2>&1 \
-	  || { tail -n 20 $(HANDOFF_WORK)/logs/port_timing_$*.log; exit 1; }
-
-# views against each other, the integration notes and the block's own port timing
+# views against each other, the integration notes, the block's own port timing and sign-off's port
+# slacks: $(call handoff_check,LEF,FUNC_SLOW_LIBERTY,NETLIST,FUNC_SLOW_SLACKS)
+comma := ,
 handoff_check = $(PYTHON) scripts/check_views.py --lef $(1) \
-  --liberty slow=$(2) fast=$(HANDOFF_DIR)/spey_dpc_fast.lib \
-  --timing $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_WORK)/port_timing_$(corner).txt) \
+  --liberty $(foreach view,$(HANDOFF_VIEWS),$(view)=$(if $(filter func_slow,$(view)),$(2),$(HANDOFF_DIR)/spey_dpc_$(view).lib)) \
+  --timing $(foreach view,$(HANDOFF_VIEWS),$(view)=$(HANDOFF_WORK)/port_timing_$(view).txt) \
   --netlist $(3) --supply-netlist $(HANDOFF_DIR)/spey_dpc_pwr.v \
-  --tolerance $(HANDOFF_TOLERANCE) --pessimism $(HANDOFF_PESSIMISM)
+  --slacks $(foreach view,$(HANDOFF_VIEWS),$(view)=$(HANDOFF_WORK)/signed_$(view).txt$(comma)$(if \
+    $(filter func_slow,$(view)),$(4),$(HANDOFF_WORK)/alone_$(view).txt)) \
+  --tolerance $(HANDOFF_TOLERANCE) --pessimism $(HANDOFF_PESSIMISM) --slack-limit $(HANDOFF_SLACK_LIMIT)
 
-HANDOFF_CHECKED = $(HANDOFF_DIR)/spey_dpc.lef $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/spey_dpc_%.lib) $(HANDOFF_DIR)/spey_dpc.v \
-  $(HANDOFF_DIR)/spey_dpc_pwr.v $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/port_timing_%.txt) scripts/check_views.py flow/settings.tcl
+HANDOFF_CHECKED = $(HANDOFF_DIR)/spey_dpc.lef $(HANDOFF_LIBS:%=$(HANDOFF_DIR)/%) $(HANDOFF_DIR)/spey_dpc.v \
+  $(HANDOFF_DIR)/spey_dpc_pwr.v $(HANDOFF_VIEWS:%=$(HANDOFF_WORK)/port_timing_%.txt) \
+  $(HANDOFF_VIEWS:%=$(HANDOFF_WORK)/signed_%.txt) $(HANDOFF_VIEWS:%=$(HANDOFF_WORK)/alone_%.txt) \
+  scripts/check_views.py flow/settings.tcl
 
 # The report stays in the work folder when the check fails.
 $(HANDOFF_DIR)/check_views.txt: $(HANDOFF_CHECKED)
-	$(call handoff_check,$(HANDOFF_DIR)/spey_dpc.lef,$(HANDOFF_DIR)/spey_dpc_slow.lib,$(HANDOFF_DIR)/spey_dpc.v) \
+	$(call handoff_check,$(HANDOFF_DIR)/spey_dpc.lef,$(HANDOFF_DIR)/spey_dpc_func_slow.lib,$(HANDOFF_DIR)/spey_dpc.v,$(HANDOFF_WORK)/alone_func_slow.txt) \
 	  --report $(HANDOFF_WORK)/check_views.txt
 	cp $(HANDOFF_WORK)/check_views.txt $@
+
+# each fresh session's port slacks, once the check has passed
+$(HANDOFF_SLACKS:%=$(HANDOFF_DIR)/%): $(HANDOFF_DIR)/port_slack_%.txt: $(HANDOFF_DIR)/check_views.txt
+	cp $(HANDOFF_WORK)/alone_$*.txt $@
 
 # every file with its size, sum, commit and origin
 $(HANDOFF_DIR)/MANIFEST.tsv: $(HANDOFF_FILES:%=$(HANDOFF_DIR)/%) scripts/handoff_manifest.py
 	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --run "$(HANDOFF_RUN)" --out $@ --source \
 	  "spey_dpc.gds=$(LAYOUT_DIR)/final.gds, cells and macros merged by flow/gds.py" \
 	  "spey_dpc.lef=$(VIEW_DIR)/spey_dpc.lef, flow/views.tcl" \
-	  $(foreach corner,$(HANDOFF_CORNERS),"spey_dpc_$(corner).lib=$(VIEW_DIR)/spey_dpc_$(corner).lib, func mode, flow/views.tcl") \
-	  "spey_dpc.v=$(LAYOUT_DIR)/spey_dpc.v, final stage" \
-	  "spey_dpc_pwr.v=$(LAYOUT_DIR)/final.odb, supply pins by scripts/handoff_netlist.tcl" \
+	  $(foreach corner,$(HANDOFF_CORNERS),"spey_dpc_func_$(corner).lib=$(VIEW_DIR)/spey_dpc_$(corner).lib, func mode, flow/views.tcl") \
+	  $(foreach corner,$(HANDOFF_CORNERS),"spey_dpc_shift_$(corner).lib=$(VIEW_DIR)/spey_dpc_shift_$(corner).lib, shift mode, flow/views.tcl") \
+	  "spey_dpc.v=$(LAYOUT_DIR)/final.odb, logical netlist without physical-only cells for timing and simulation, scripts/handoff_netlist.tcl" \
+	  "spey_dpc_pwr.v=$(LAYOUT_DIR)/final.odb, physical netlist with supply pins and the fill and tap cells for LVS, scripts/handoff_netlist.tcl" \
 	  $(foreach corner,$(HANDOFF_CORNERS),"spey_dpc_$(corner).spef=$(LAYOUT_DIR)/spey_dpc_$(corner).spef, final stage") \
-	  $(foreach name,$(HANDOFF_SDC_NAMES),"$(name)=constraints/$(name)") \
+	  $(foreach view,$(HANDOFF_VIEWS),"spey_dpc_$(view).sdc=constraints/spey_dpc_$(firstword $(subst _, ,$(view))).sdc and spey_dpc_common.sdc with the arrivals at $(lastword $(subst _, ,$(view))), scripts/handoff_sdc.py") \
+	  $(foreach view,$(HANDOFF_VIEWS),"port_slack_$(view).txt=spey_dpc_$(view).sdc read alone, scripts/handoff_alone.tcl") \
 	  "power_full.txt=+test=workload on $(CHECK_NETLIST), scripts/handoff_power.tcl and .py" \
 	  "power_idle.txt=+test=idle on $(CHECK_NETLIST), scripts/handoff_power.tcl and .py" \
 	  "power_partial.txt=+test=quarter on $(CHECK_NETLIST), scripts/handoff_power.tcl and .py" \
@@ -152,14 +231,22 @@ endef
 handoff-bad: layout-gds layout-views
 	@$(MAKE) --no-print-directory handoff-bad-views CHECK_DEF=$(LAYOUT_DIR)/final.def
 
-handoff-bad-views: $(HANDOFF_CHECKED)
+handoff-bad-views: $(HANDOFF_CHECKED) $(HANDOFF_DIR)/spey_dpc_func_slow.sdc
 	@mkdir -p $(HANDOFF_WORK)/bad
 	$(PYTHON) scripts/check_views.py --break pin-edge $(HANDOFF_DIR)/spey_dpc.lef $(HANDOFF_WORK)/bad/pin_edge.lef
-	$(call handoff_expect_failure,pin-edge,s_axis_tvalid on the inside edge,$(call handoff_check,$(HANDOFF_WORK)/bad/pin_edge.lef,$(HANDOFF_DIR)/spey_dpc_slow.lib,$(HANDOFF_DIR)/spey_dpc.v))
+	$(call handoff_expect_failure,pin-edge,s_axis_tvalid on the inside edge,$(call handoff_check,$(HANDOFF_WORK)/bad/pin_edge.lef,$(HANDOFF_DIR)/spey_dpc_func_slow.lib,$(HANDOFF_DIR)/spey_dpc.v,$(HANDOFF_WORK)/alone_func_slow.txt))
 	$(PYTHON) scripts/check_views.py --break bundle $(HANDOFF_DIR)/spey_dpc.lef $(HANDOFF_WORK)/bad/bundle.lef
-	$(call handoff_expect_failure,bundle,on bundle 1 ,$(call handoff_check,$(HANDOFF_WORK)/bad/bundle.lef,$(HANDOFF_DIR)/spey_dpc_slow.lib,$(HANDOFF_DIR)/spey_dpc.v))
+	$(call handoff_expect_failure,bundle,on bundle 1 ,$(call handoff_check,$(HANDOFF_WORK)/bad/bundle.lef,$(HANDOFF_DIR)/spey_dpc_func_slow.lib,$(HANDOFF_DIR)/spey_dpc.v,$(HANDOFF_WORK)/alone_func_slow.txt))
 	$(PYTHON) scripts/check_views.py --break direction $(HANDOFF_DIR)/spey_dpc.v $(HANDOFF_WORK)/bad/direction.v
-	$(call handoff_expect_failure,direction,m_axis_tready input against output,$(call handoff_check,$(HANDOFF_DIR)/spey_dpc.lef,$(HANDOFF_DIR)/spey_dpc_slow.lib,$(HANDOFF_WORK)/bad/direction.v))
-	$(PYTHON) scripts/check_views.py --break timing $(HANDOFF_DIR)/spey_dpc_slow.lib $(HANDOFF_WORK)/bad/timing.lib
-	$(call handoff_expect_failure,timing,at s_axis_tvalid rise,$(call handoff_check,$(HANDOFF_DIR)/spey_dpc.lef,$(HANDOFF_WORK)/bad/timing.lib,$(HANDOFF_DIR)/spey_dpc.v))
+	$(call handoff_expect_failure,direction,m_axis_tready input against output,$(call handoff_check,$(HANDOFF_DIR)/spey_dpc.lef,$(HANDOFF_DIR)/spey_dpc_func_slow.lib,$(HANDOFF_WORK)/bad/direction.v,$(HANDOFF_WORK)/alone_func_slow.txt))
+	$(PYTHON) scripts/check_views.py --break timing $(HANDOFF_DIR)/spey_dpc_func_slow.lib $(HANDOFF_WORK)/bad/timing.lib
+	$(call handoff_expect_failure,timing,at s_axis_tvalid rise,$(call handoff_check,$(HANDOFF_DIR)/spey_dpc.lef,$(HANDOFF_WORK)/bad/timing.lib,$(HANDOFF_DIR)/spey_dpc.v,$(HANDOFF_WORK)/alone_func_slow.txt))
+	$(PYTHON) scripts/check_views.py --break physical $(HANDOFF_DIR)/spey_dpc.v $(HANDOFF_WORK)/bad/physical.v
+	$(call handoff_expect_failure,physical,no physical-only cell among,$(call handoff_check,$(HANDOFF_DIR)/spey_dpc.lef,$(HANDOFF_DIR)/spey_dpc_func_slow.lib,$(HANDOFF_WORK)/bad/physical.v,$(HANDOFF_WORK)/alone_func_slow.txt))
+	$(PYTHON) scripts/check_views.py --break sdc-source $(HANDOFF_DIR)/spey_dpc_func_slow.sdc $(HANDOFF_WORK)/bad/sdc_source.sdc
+	@$(call handoff_alone,func,slow,$(HANDOFF_WORK)/bad/sdc_source.sdc,$(HANDOFF_WORK)/bad/alone_sdc_source.txt,bad_sdc_source)
+	$(call handoff_expect_failure,sdc-source,outside the hand-off folder,$(call handoff_check,$(HANDOFF_DIR)/spey_dpc.lef,$(HANDOFF_DIR)/spey_dpc_func_slow.lib,$(HANDOFF_DIR)/spey_dpc.v,$(HANDOFF_WORK)/bad/alone_sdc_source.txt))
+	$(PYTHON) scripts/check_views.py --break sdc-delay $(HANDOFF_DIR)/spey_dpc_func_slow.sdc $(HANDOFF_WORK)/bad/sdc_delay.sdc
+	@$(call handoff_alone,func,slow,$(HANDOFF_WORK)/bad/sdc_delay.sdc,$(HANDOFF_WORK)/bad/alone_sdc_delay.txt,bad_sdc_delay)
+	$(call handoff_expect_failure,sdc-delay,m_axis_tready clk_dsp setup,$(call handoff_check,$(HANDOFF_DIR)/spey_dpc.lef,$(HANDOFF_DIR)/spey_dpc_func_slow.lib,$(HANDOFF_DIR)/spey_dpc.v,$(HANDOFF_WORK)/bad/alone_sdc_delay.txt))
 	@echo "handoff-bad: every planted fault failed the views check"

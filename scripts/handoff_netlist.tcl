@@ -1,4 +1,4 @@
-# netlist with supply pins, and the hand-off constraints read back
+# logical and physical netlists of the routed block
 
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 source $flow_dir/settings.tcl
@@ -8,7 +8,7 @@ proc fail {message} {
   exit 1
 }
 
-foreach name {HANDOFF_DB HANDOFF_NETLIST HANDOFF_SDCS} {
+foreach name {HANDOFF_DB HANDOFF_NETLIST HANDOFF_SUPPLY_NETLIST} {
   if {![info exists ::env($name)]} {
     fail "$name is not set"
   }
@@ -17,25 +17,35 @@ if {![file exists $::env(HANDOFF_DB)]} {
   fail "no file $::env(HANDOFF_DB)"
 }
 
-# Physical cells are dropped as the final stage drops them, so that both netlists hold the same instances.
 foreach lib [corner_libs slow] {
   read_liberty $lib
 }
 read_db $::env(HANDOFF_DB)
-write_verilog -include_pwr_gnd -remove_cells [get_lib_cells -quiet $physical_cells] $::env(HANDOFF_NETLIST)
-puts "handoff_netlist: wrote $::env(HANDOFF_NETLIST)"
 
-# Each mode's constraints must read from the hand-off folder, where they find their shared file.
-set ::clock_tree_built 1
-foreach sdc $::env(HANDOFF_SDCS) {
-  set mode [lindex [split [file rootname [file tail $sdc]] _] end]
-  if {[catch {read_sdc -mode $mode $sdc} message]} {
-    fail "$sdc: $message"
+# Physical-only masters have no Liberty cell, so they are named by their LEF class.
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set type [$master getType]
+    if {$type in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL} || [string match ENDCAP* $type]} {
+      lappend physical [$master getName]
+    }
   }
-  set_mode $mode
-  set clocks [lmap clock [all_clocks] {format "%s %.0f ps" [get_name $clock] [get_property $clock period]}]
-  if {![llength $clocks]} {
-    fail "$sdc gives no clock"
-  }
-  puts "handoff_netlist: read $sdc as mode $mode, clocks [join $clocks {, }]"
 }
+if {![llength $physical]} {
+  fail "no fill or tap master in $::env(HANDOFF_DB)"
+}
+set placed [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master in $physical} {
+    dict incr placed $master
+  }
+}
+puts "handoff_netlist: physical-only cells [join [lmap {master count} $placed {string cat "$master $count"}] {, }]"
+
+# the logical netlist for timing and simulation, the physical one with supply pins for LVS
+write_verilog -remove_cells $physical $::env(HANDOFF_NETLIST)
+puts "handoff_netlist: wrote $::env(HANDOFF_NETLIST) without physical-only cells"
+write_verilog -include_pwr_gnd $::env(HANDOFF_SUPPLY_NETLIST)
+puts "handoff_netlist: wrote $::env(HANDOFF_SUPPLY_NETLIST) with supply pins and physical-only cells"

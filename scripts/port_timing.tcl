@@ -1,4 +1,4 @@
-# port timing of the routed block at one corner
+# port timing of the routed block in one mode and corner
 
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 source $flow_dir/settings.tcl
@@ -8,12 +8,13 @@ proc fail {message} {
   exit 1
 }
 
-foreach name {TIMING_CORNER TIMING_DB TIMING_SPEF TIMING_SDC TIMING_OUT} {
+foreach name {TIMING_MODE TIMING_CORNER TIMING_DB TIMING_SPEF TIMING_SDC TIMING_OUT} {
   if {![info exists ::env($name)]} {
     fail "$name is not set"
   }
 }
 set corner $::env(TIMING_CORNER)
+set mode $::env(TIMING_MODE)
 foreach name {TIMING_DB TIMING_SPEF TIMING_SDC} {
   if {![file exists $::env($name)]} {
     fail "no file $::env($name)"
@@ -38,7 +39,7 @@ set_propagated_clock [all_clocks]
 set_load 0 [all_outputs]
 
 set out [open $::env(TIMING_OUT) w]
-puts $out "corner $corner"
+puts $out "corner $corner mode $mode"
 set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
 
 # worst path from each input edge to the registers of each clock, setup and hold
