@@ -22,7 +22,6 @@ CHECK_SYNTH = build/synth/spey_dpc.v
 
 # Power runs on the routed netlist once there is one, on the synthesized netlist before.
 POWER_ROUTED = $(filter %/final.def,$(CHECK_DEF))
-POWER_INPUT = $(if $(POWER_ROUTED),$(CHECK_DIR)/inputs/layout.def,$(CHECK_DIR)/inputs/synth.v)
 POWER_NETLIST = $(if $(POWER_ROUTED),$(CHECK_NETLIST),$(CHECK_DIR)/inputs/synth.v)
 POWER_DIR = $(CHECK_DIR)/power
 POWER_RUNS = workload idle quarter

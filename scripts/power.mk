@@ -1,10 +1,15 @@
 # power runs and reports
 
-# power runs: a full run gives the verdict and the window, a second run traces that window
-$(POWER_DIR)/bench.f: $(CHECK_MODELS) $(POWER_NETLIST) tb/spey_dpc_tb.sv tb/power_trace_tb.sv
-	@mkdir -p $(@D)
-	@printf '%s\n' $^ > $@
+# The file list is rewritten when a file in it is newer or the list itself differs, such as when
+# the runs move from the synthesized to the routed netlist.
+POWER_BENCH = $(CHECK_MODELS) $(POWER_NETLIST) tb/spey_dpc_tb.sv tb/power_trace_tb.sv
 
+$(POWER_DIR)/bench.f: $(POWER_BENCH) CHECK_FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(POWER_BENCH) > $@.new
+	@if [ -n "$(filter-out CHECK_FORCE,$?)" ] || ! cmp -s $@.new $@; then mv $@.new $@; else rm $@.new; fi
+
+# power runs: a full run gives the verdict and the window, a second run traces that window
 $(POWER_RUNS:%=$(POWER_DIR)/%.log): $(POWER_DIR)/%.log: $(POWER_DIR)/bench.f
 	@echo "power: $* run on $(if $(POWER_ROUTED),$(CHECK_DEF),$(CHECK_SYNTH))"
 	@$(call check_sim_run,$<,spey_dpc_tb,+test=$* +period_ns=$(POWER_PERIOD_NS)) > $@.new 2>&1 \
@@ -20,30 +25,62 @@ $(POWER_RUNS:%=$(POWER_DIR)/%.vcd): $(POWER_DIR)/%.vcd: $(POWER_DIR)/%.log
 	  || { tail -n 3 $(POWER_DIR)/$*.trace.log; exit 1; }
 	@mv $@.new $@
 
-power_ratio = $(PYTHON) scripts/power_ratio.py --design $(POWER_INPUT) --sdc $(LAYOUT_SDC) --out $(POWER_DIR)
+# Power is read on the routed database with its typical extracted parasitics, or on the synthesized
+# netlist without wire loads before routing.
+POWER_PNR = $(PNR_TOOL) -threads 4 -no_splash -exit
+POWER_DESIGN = $(if $(POWER_ROUTED),$(LAYOUT_DIR)/final.odb,$(CHECK_DIR)/inputs/synth.v)
+POWER_SPEF = $(if $(POWER_ROUTED),$(LAYOUT_DIR)/spey_dpc_typical.spef)
+POWER_LAYOUT = $(if $(POWER_ROUTED),layout $(HANDOFF_RUN),netlist $(CHECK_SYNTH) before routing)
+POWER_RESULTS = $(foreach run,$(POWER_RUNS),$(foreach suffix,annotation.txt power.json instances.tsv,$(POWER_DIR)/$(run).$(suffix)))
+POWER_REPORTS = $(HANDOFF_POWER:%=$(POWER_DIR)/%)
 
-check-power: $(POWER_INPUT) $(POWER_RUNS:%=$(POWER_DIR)/%.vcd)
-	$(power_ratio) $(filter %.vcd,$^)
+# The routed database and its parasitics are too large to copy, so the runs follow the sums of their
+# content. Like the copies, this keeps the check from starting the layout.
+POWER_SOURCE_final.odb = $(LAYOUT_DIR)/final.odb
+POWER_SOURCE_typical.spef = $(LAYOUT_DIR)/spey_dpc_typical.spef
+POWER_INPUTS = $(if $(POWER_ROUTED),$(POWER_DIR)/inputs/final.odb.sha256 $(POWER_DIR)/inputs/typical.spef.sha256,$(POWER_DESIGN))
 
-# The workload's own trace, given as the idle run, is 100% of the workload.
-check-power-bad: $(POWER_INPUT) $(POWER_RUNS:%=$(POWER_DIR)/%.vcd)
-	$(call expect_failure,check-power,$(power_ratio) --label bad_ $(POWER_DIR)/workload.vcd $(POWER_DIR)/workload.vcd \
-	  $(POWER_DIR)/quarter.vcd)
+$(POWER_DIR)/inputs/%.sha256: CHECK_FORCE
+	@mkdir -p $(@D)
+	@$(call check_input,$(POWER_SOURCE_$*))
+	@sha256sum $(POWER_SOURCE_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# power of each run on the routed block, from the project's traces of the routed netlist
-$(HANDOFF_WORK)/power/%.instances.tsv: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/spey_dpc_typical.spef $(HANDOFF_FUNC_SDC) \
-    $(POWER_DIR)/%.vcd scripts/handoff_power.tcl flow/settings.tcl
-	@mkdir -p $(@D) $(HANDOFF_WORK)/logs
-	@echo "handoff: power of the $* run, log in $(HANDOFF_WORK)/logs/power_$*.log"
-	@POWER_DB=$< POWER_SPEF=$(LAYOUT_DIR)/spey_dpc_typical.spef POWER_SDC=$(HANDOFF_FUNC_SDC) POWER_VCD=$(POWER_DIR)/$*.vcd \
-	  POWER_SCOPE=power_trace_tb/bench/dut POWER_OUT=$(HANDOFF_WORK)/power/$* \
-	  $(HANDOFF_PNR) scripts/handoff_power.tcl > $(HANDOFF_WORK)/logs/power_$*.log 2>&1 \
-	  || { tail -n 20 $(HANDOFF_WORK)/logs/power_$*.log; exit 1; }
+# power of each run
+$(POWER_DIR)/%.annotation.txt $(POWER_DIR)/%.power.json $(POWER_DIR)/%.instances.tsv: $(POWER_INPUTS) \
+    $(LAYOUT_SDC) constraints/spey_dpc_common.sdc $(POWER_DIR)/%.vcd scripts/handoff_power.tcl flow/settings.tcl
+	@echo "power: power of the $* run on $(POWER_DESIGN), log in $(POWER_DIR)/$*.power.log"
+	@POWER_DESIGN=$(POWER_DESIGN) POWER_SPEF=$(POWER_SPEF) POWER_SDC=$(LAYOUT_SDC) POWER_VCD=$(POWER_DIR)/$*.vcd \
+	  POWER_SCOPE=power_trace_tb/bench/dut POWER_OUT=$(POWER_DIR)/$* \
+	  $(POWER_PNR) scripts/handoff_power.tcl > $(POWER_DIR)/$*.power.log 2>&1 \
+	  || { tail -n 20 $(POWER_DIR)/$*.power.log; exit 1; }
 
-$(HANDOFF_POWER:%=$(HANDOFF_DIR)/%) &: $(POWER_RUNS:%=$(HANDOFF_WORK)/power/%.instances.tsv) scripts/handoff_power.py \
-    $(SIGNOFF_CONFIG)
+# figures, limits and the three reports, in one script for the check and the hand-off
+handoff_power = $(PYTHON) scripts/handoff_power.py --design $(POWER_DESIGN) --spef "$(POWER_SPEF)" \
+  --netlist $(POWER_NETLIST) --sdc $(LAYOUT_SDC) --config $(SIGNOFF_CONFIG) --layout "$(POWER_LAYOUT)" \
+  --commit $(HANDOFF_COMMIT)
+
+# A failed run removes its summary, so that the next make runs it again.
+$(POWER_REPORTS) $(POWER_DIR)/summary.txt &: $(POWER_RESULTS) scripts/handoff_power.py $(SIGNOFF_CONFIG)
+	@$(handoff_power) --out $(POWER_DIR) $(foreach run,$(POWER_RUNS),$(run)=$(POWER_DIR)/$(run)) \
+	  || { rm -f $(POWER_DIR)/summary.txt; exit 1; }
+
+check-power: $(POWER_DIR)/summary.txt
+	@cat $<
+
+# The workload's own trace and power, given as the idle run, are 100% of full load.
+check-power-bad: $(POWER_RESULTS)
+	@mkdir -p $(POWER_DIR)/bad
+	$(call expect_failure,check-power,$(handoff_power) --out $(POWER_DIR)/bad workload=$(POWER_DIR)/workload \
+	  idle=$(POWER_DIR)/workload quarter=$(POWER_DIR)/quarter > $(POWER_DIR)/bad/power.log 2>&1; \
+	  status=$$?; grep '^handoff_power: FAIL' $(POWER_DIR)/bad/power.log; exit $$status)
+	@grep -q '^handoff_power: FAIL, idle at 100.0% of full load' $(POWER_DIR)/bad/power.log \
+	  || { echo "check-power-bad: FAIL, the check failed, but not on the idle ratio"; exit 1; }
+
+# The hand-off takes the reports of the routed block only, and refuses before any run otherwise. Each
+# report is replaced, not written over, so that no hard link to the old file follows it.
+$(HANDOFF_POWER:%=$(HANDOFF_DIR)/%): $(HANDOFF_DIR)/%: $(if $(POWER_ROUTED),$(POWER_DIR)/%)
 	@test -n "$(POWER_ROUTED)" || { echo "handoff: FAIL, the power runs are not on the routed netlist"; exit 1; }
-	$(PYTHON) scripts/handoff_power.py --power $(HANDOFF_WORK)/power --runs $(POWER_DIR) --netlist $(CHECK_NETLIST) \
-	  --design $(LAYOUT_DIR)/final.odb --spef $(LAYOUT_DIR)/spey_dpc_typical.spef --sdc $(HANDOFF_FUNC_SDC) \
-	  --config $(SIGNOFF_CONFIG) --commit $(HANDOFF_COMMIT) --run "$(HANDOFF_RUN)" --out $(HANDOFF_DIR)
-
+	@mkdir -p $(@D)
+	cp $< $@.new
+	@mv $@.new $@
