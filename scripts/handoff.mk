@@ -212,9 +212,9 @@ $(HANDOFF_DIR)/MANIFEST.tsv: $(HANDOFF_FILES:%=$(HANDOFF_DIR)/%) scripts/handoff
 	  $(foreach corner,$(HANDOFF_CORNERS),"spey_dpc_$(corner).spef=$(LAYOUT_DIR)/spey_dpc_$(corner).spef, final stage") \
 	  $(foreach view,$(HANDOFF_VIEWS),"spey_dpc_$(view).sdc=constraints/spey_dpc_$(firstword $(subst _, ,$(view))).sdc and spey_dpc_common.sdc with the arrivals at $(lastword $(subst _, ,$(view))), scripts/handoff_sdc.py") \
 	  $(foreach view,$(HANDOFF_VIEWS),"port_slack_$(view).txt=spey_dpc_$(view).sdc read alone, scripts/handoff_alone.tcl") \
-	  "power_full.txt=+test=workload on $(CHECK_NETLIST), scripts/handoff_power.tcl and .py" \
-	  "power_idle.txt=+test=idle on $(CHECK_NETLIST), scripts/handoff_power.tcl and .py" \
-	  "power_partial.txt=+test=quarter on $(CHECK_NETLIST), scripts/handoff_power.tcl and .py" \
+	  "power_full.txt=+test=workload on $(CHECK_NETLIST), $(LAYOUT_DIR)/final.odb with spey_dpc_typical.spef, scripts/handoff_power.tcl and .py" \
+	  "power_idle.txt=+test=idle on $(CHECK_NETLIST), $(LAYOUT_DIR)/final.odb with spey_dpc_typical.spef, scripts/handoff_power.tcl and .py" \
+	  "power_partial.txt=+test=quarter on $(CHECK_NETLIST), $(LAYOUT_DIR)/final.odb with spey_dpc_typical.spef, scripts/handoff_power.tcl and .py" \
 	  "clock_insertion.txt=$(LAYOUT_DIR)/final.odb with the slow and fast parasitics, scripts/clock_insertion.tcl" \
 	  "spey_dpc_pins.rst=$(LAYOUT_DIR)/final.def, scripts/pin_table.py" \
 	  "check_views.txt=scripts/check_views.py"
