@@ -1,6 +1,71 @@
 Release notes
 =============
 
+Release 1.0.1
+-------------
+
+Release 1.0.1 corrects the hand-off of release 1.0. The layout is release
+1.0's (route-5b): a clean ``make`` rebuilds its final DEF and GDS byte for
+byte, and the routed database handed over is the same. The release run
+signoff-5 (``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of
+the commit tagged v1.0.1, with an empty ``build/``) rebuilt the layout and
+gave the sign-off and the release verdict on that commit, and every own
+check ran after it in the same command.
+
+What changed
+~~~~~~~~~~~~
+
+- The hand-off SDCs stand alone. There is one for each mode and corner
+  (``spey_dpc_func_slow.sdc`` and three more), with every port delay a
+  number taken from the routed tree's arrival at that corner, and no file
+  sourced. Read alone in a fresh OpenSTA session from the hand-off folder,
+  each gives the port slacks of the signed-off constraints within 0.001 ps.
+  The port slack tables (``port_slack_*.txt``) are handed over with them.
+- The ``shift`` mode has its own Liberty at the slow and fast corners, and
+  the Liberty files are named by mode and corner
+  (``spey_dpc_func_slow.lib`` and three more).
+- ``spey_dpc.v`` is now the logical netlist, without fill and tap cells.
+  ``spey_dpc_pwr.v`` keeps them, with supply pins, for LVS.
+- The views check reads each SDC alone, refuses a file from outside the
+  folder, compares the port slacks within 1 ps, holds the shift Liberty
+  like the func one and fails on a physical-only cell in the logical
+  netlist. ``make handoff-bad`` plants each fault.
+- The idle and partial-load check and the power reports are one computation
+  on the extracted parasitics (idle 4.9%, partial 29.1%). The block's
+  full-load estimate is 134.8 mW, each SRAM at 6 mW. Sign-off's 181.4 mW
+  also adds the SRAM view's Liberty power and counts each SRAM twice
+  (Integration notes, Power).
+- The bench checks the unit gates' hold times and the rotation table halves
+  on the RTL's own signals in the four-state runs, and ``make survivors``
+  repeats the demonstration for the three mutants that sign-off cannot
+  catch. The ``rst_dsp`` run now resets the data path inside a rotation
+  fill.
+- The integration notes give the worst hold slack at each port group at
+  the fast corner, the worst setup path from ``m_axis_tready``, the hand-off
+  files by mode and corner, the power budget and the IR drop map.
+- The planted port-skew fault now delays one register's clock pin instead
+  of scaling a whole leaf wire.
+
+Figures of release 1.0.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure of the README's table comes from signoff-5. Setup, hold,
+port-register skew, die area, IR drop, coverage and mutants are sign-off's.
+They equal release 1.0's, as the layout is the same.
+
+Still open
+~~~~~~~~~~
+
+- The locked cell limit (168,000) is twice the specification's estimate of
+  84,000 placed cells. It does not bind.
+- Sign-off's mutation check counts three survivors that no port shows. The
+  property that the correction issues only from a ready rotation table half
+  is undecided (the bench checks it in simulation).
+- The views check allows 10 ps where a Liberty arc is more pessimistic than
+  the block's own timing (three ``ahb_hwdata`` setup arcs, up to 6.5 ps).
+- ASAP7 has one set of extraction rules, so the slow and fast SPEF carry the
+  same parasitics, and the SRAM views are abstract and typical only.
+
 Release 1.0
 -----------
 
@@ -12,7 +77,7 @@ without supply pins, SPEF at the slow and fast corners, the SDC of each
 mode, three power reports, clock insertion delays, pin table and manifest).
 The integration notes say how to place, supply, clock and test it.
 
-Release 1.0 is signed off: the release run signoff-4 (``signoff run signoff/spey_dpc.toml --release``, commit a447fb4) gives SIGNOFF PASS with 29 checks passed, every own check passes on the same layout, and signoff/pending is empty. Later commits change documents only.
+Release 1.0 is signed off: the release run signoff-4 (``signoff run signoff/spey_dpc.toml --release``, commit a447fb4) gives SIGNOFF PASS with 29 checks passed, every own check passes on the same layout, and signoff/pending is empty. The tag v1.0 names commit fc1cf5b, on which no run was made. It differs from a447fb4 in documents and run records, and also in ``flow/layout.mk`` and ``flow/picture_units.py`` (a new target that draws the placed units), which leave every layout stage as it was.
 
 Figures of the release run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -82,9 +147,9 @@ Known limitations and estimates
   corner.
 - ASAP7 has one set of extraction rules, so the slow and fast SPEF carry the
   same parasitics.
-- The final netlists still list the fill and tap cells.
+- The final netlists still list the fill and tap cells (corrected in 1.0.1).
 - The hand-off SDC sources the sign-off command's helper for the mean clock
-  arrival at the port registers.
+  arrival at the port registers (corrected in 1.0.1).
 - Three mutants survive (the rotation table's valid reset and two faults of
   the decision gate's hold counter). They change no port. The property
   checks and co-simulation that show it ran in a scratch build and are not
