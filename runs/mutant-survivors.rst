@@ -206,6 +206,7 @@ with a valid bit is read from the RTL and not checked.
 
 The plan gives each hold time, but it does not say what hold follows a data
 path reset, so the internal checks do not judge the hold until the first
-work after a reset. It also does not say in so many words that a data path
-reset stops a fill at once. The check that catches mutant 16 reads this from
-the plan's statement that both halves count as empty after the reset.
+work after a reset. The plan now also states that a data path reset stops a
+fill at once, with no entry written after the reset's first edge until the
+next rotation start (Plan, Decision, correction and egress), which is the
+rule that catches mutant 16.
