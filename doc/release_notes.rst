@@ -9,8 +9,10 @@ Release 1.0.1 corrects the hand-off of release 1.0. The layout is release
 byte, and the routed database handed over is the same. The release run
 signoff-5 (``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of
 the commit tagged v1.0.1, with an empty ``build/``) rebuilt the layout and
-gave the sign-off and the release verdict on that commit, and every own
-check ran after it in the same command.
+gave the sign-off and the release verdict on that commit (SIGNOFF PASS, 29
+checks passed), and every own check ran after it in the same command and
+passed. The tag v1.0.1 names commit 07720db, on which the run was made. The
+run's record (runs, Release run of 1.0.1) was committed after the tag.
 
 What changed
 ~~~~~~~~~~~~

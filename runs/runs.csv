@@ -14,3 +14,4 @@ route-5,0d11d02,detailed route,15.9,0,2.9,0,0,78739,94690,closure-layout.rst
 route-5b,6d51fdf,detailed route,15.9,0,5.1,0,0,78739,94691,closure-layout.rst
 signoff-3,46f7c39,sign-off (record),19.7,0,4.4,0,0,78739,94679,release-signoff.rst
 signoff-4,a447fb4,sign-off (release),19.7,0,4.4,0,0,78739,94679,release-signoff.rst
+signoff-5,07720db,sign-off (release),19.7,0,4.4,0,0,78739,94679,release-1-0-1.rst
