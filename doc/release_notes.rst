@@ -64,7 +64,8 @@ Still open
   property that the correction issues only from a ready rotation table half
   is undecided (the bench checks it in simulation).
 - The views check allows 10 ps where a Liberty arc is more pessimistic than
-  the block's own timing (three ``ahb_hwdata`` setup arcs, up to 6.5 ps).
+  the block's own timing. In signoff-5 the most pessimistic arc is the
+  ``s_axis_tvalid`` setup arc at the slow corner, +6.32 ps in both modes.
 - ASAP7 has one set of extraction rules, so the slow and fast SPEF carry the
   same parasitics, and the SRAM views are abstract and typical only.
 
