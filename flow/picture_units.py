@@ -72,7 +72,9 @@ def main():
     parser.add_argument('--def', dest='design', required=True)
     parser.add_argument('--out', required=True)
     parser.add_argument('--width', type=int, default=720)
+    parser.add_argument('--nets', help='file of net names whose routed wires are drawn over faded cells')
     args = parser.parse_args()
+    marked = set(line.strip() for line in open(args.nets) if line.strip()) if args.nets else set()
 
     lef = os.path.join(os.environ.get('FLOW_HOME', '/opt/orfs/flow'), 'platforms', 'asap7', 'lef')
     sizes = read_sizes(glob.glob(os.path.join(lef, 'asap7sc7p5t_28_*_1x_220121a.lef'))
@@ -118,6 +120,8 @@ def main():
             continue
         color = unit_color(instance)
         counts[color] = counts.get(color, 0) + 1
+        if marked:
+            color = tuple(255 - (255 - part) // 3 for part in color)
         fill(x - die[0], y - die[1], x + w - die[0], y + h - die[1], color)
     for x1, y1, x2, y2 in macros:
         fill(x1 - die[0], y1 - die[1], x2 - die[0], y2 - die[1], (225, 225, 225), MACRO)
@@ -134,8 +138,28 @@ def main():
     if not macros or not pins or not counts:
         fail(f'{len(macros)} macros, {pins} pins, {sum(counts.values())} cells in {args.design}')
 
+    # draw the wires of the marked nets
+    wires = 0
+    if marked:
+        start = text.index('\nNETS')
+        end = text.index('END NETS')
+        for entry in re.finditer(r'^\s*- (\S+) (.*?);\s*$', text[start:end], re.M | re.S):
+            if entry.group(1) not in marked:
+                continue
+            marked.discard(entry.group(1))
+            for segment in re.finditer(r'(?:ROUTED|NEW) \S+ \( (\d+) (\d+) \) \( (\S+) (\S+) \)', entry.group(2)):
+                x1, y1 = int(segment.group(1)), int(segment.group(2))
+                x2 = x1 if segment.group(3) == '*' else int(segment.group(3))
+                y2 = y1 if segment.group(4) == '*' else int(segment.group(4))
+                fill(min(x1, x2) - die[0], min(y1, y2) - die[1], max(x1, x2) - die[0] + 1 / scale,
+                     max(y1, y2) - die[1] + 1 / scale, (200, 0, 0))
+                wires += 1
+        if marked:
+            fail(f'{len(marked)} marked nets are not in {args.design}, first {sorted(marked)[0]}')
+
     write_png(args.out, width, height, pixels)
-    print(f'picture_units: {sum(counts.values())} cells, {len(macros)} macros, {pins} pins into {args.out}')
+    print(f'picture_units: {sum(counts.values())} cells, {len(macros)} macros, {pins} pins'
+          + (f', {wires} wire segments of marked nets' if args.nets else '') + f' into {args.out}')
     return 0
 
 
