@@ -875,7 +875,10 @@ final netlists, always with the project's macro model.
    * - ties
      - Release 1.1 only. Ties of the largest metric on two slabs, listed
        below. The fold and metric in ``m_axis_tuser`` and every corrected
-       sample are checked against the model.
+       sample are checked against the model. The run then resets the data
+       path and later disables the block, each time with tied cells in
+       flight, and after each it sends both slabs again and checks them in
+       full.
 
 The release 1.1 testbench, model and vector generator come with the ECO patch
 (``eco/decision_ties.patch``), which also regenerates the ``folds`` vectors for
@@ -936,6 +939,14 @@ vectors.
      - the target's fold
 
 The 1.0.1 RTL fails this run at its first tie, cell 0.
+
+The data path reset falls while the egress is held on cell 0 of slab 0,
+with cells 0 and 1 in the rotation halves, cell 2 in the decision queue and
+cell 3 in the compare tree. The drain starts while cell 1 is presented and
+cell 2 is in the compare tree, so cells 2 and 3 reach the decision queue
+during the drain and must be discarded. In both cases the output must then
+start with a start of range bin and the first decision is cell 0, a
+twelve-way tie.
 
 Besides the testbench, the project runs these checks:
 

@@ -415,7 +415,85 @@ make eco-src applies it with patch -p1 to a copy of the project and regenerates 
      ahb_release_fab_reset = 0;
      ahb_release_dsp_reset = 0;
      ahb_start = 0;
-@@ -567,9 +576,21 @@
+@@ -440,6 +449,77 @@
+       clear_before = dut.clear === 1'b1;
+     end
+   end
++
++  // cell between the holding register and the decision, and the events of the ties run that met one
++  bit decide_busy;
++  int decide_bin;
++  bit decide_reset_before;
++  bit drain_before;
++  int tie_resets;
++  int tie_drains;
++
++  initial begin
++    decide_busy = 0;
++    decide_bin = 0;
++    decide_reset_before = 0;
++    drain_before = 0;
++    tie_resets = 0;
++    tie_drains = 0;
++  end
++
++  // A cell is tied when two or more folds share its largest metric.
++  function automatic bit case_cell_tied(input int slab, input int cell_index);
++    logic signed [31:0] best;
++    int count;
++    best = case_metrics[(slab * CELLS + cell_index) * 12];
++    for (int fold = 1; fold < 12; fold++) begin
++      if ($signed(case_metrics[(slab * CELLS + cell_index) * 12 + fold]) > best) begin
++        best = case_metrics[(slab * CELLS + cell_index) * 12 + fold];
++      end
++    end
++    count = 0;
++    for (int fold = 0; fold < 12; fold++) begin
++      if ($signed(case_metrics[(slab * CELLS + cell_index) * 12 + fold]) == best) begin
++        count++;
++      end
++    end
++    return count > 1;
++  endfunction
++
++  // The ties run must start a data path reset and a drain with a tied cell in the decide. The cell is
++  // looked up in the slab at the egress, which is the only slab in the block at both events.
++  always @(negedge clk_dsp) begin : decide_ties
++    if (checks_on && test_name == "ties") begin
++      if (dut.u_decide.held_valid === 1'b1) begin
++        decide_busy = 1;
++        decide_bin = int'(dut.u_decide.held_tag);
++      end
++      if (dut.dsp_reset === 1'b1 && !decide_reset_before && decide_busy && case_cell_tied(mon_slab, decide_bin)) begin
++        tie_resets++;
++        note($sformatf("data path reset with tied cell %0d in the decide, %0d cells in the decision queue", decide_bin,
++                       dut.u_decision_queue.count));
++      end
++      if (dut.draining === 1'b1 && !drain_before && decide_busy && case_cell_tied(mon_slab, decide_bin)) begin
++        tie_drains++;
++        note($sformatf("drain with tied cell %0d in the decide, %0d cells in the decision queue", decide_bin,
++                       dut.u_decision_queue.count));
++      end
++      decide_reset_before = dut.dsp_reset === 1'b1;
++      drain_before = dut.draining === 1'b1;
++      if (dut.dsp_reset === 1'b1 || dut.decision_valid === 1'b1) begin
++        decide_busy = 0;
++      end
++    end
++  end
++
++  function automatic void check_tie_events();
++    if (test_name == "ties" && tie_resets == 0) begin
++      fail("no data path reset fell on a tied cell in the decide");
++    end
++    if (test_name == "ties" && tie_drains == 0) begin
++      fail("no drain began with a tied cell in the decide");
++    end
++  endfunction
+ `endif
+ 
+   // ---------------------------------------------------------------------------
+@@ -567,9 +647,21 @@
      string where;
      expected = case_expected[mon_slab * SLAB_BEATS + mon_cell * BEATS + mon_beat];
      where = $sformatf("output slab %0d (case slab %0d) cell %0d beat %0d", out_slabs_started, mon_slab, mon_cell, mon_beat);
@@ -439,7 +517,7 @@ make eco-src applies it with patch -p1 to a copy of the project and regenerates 
      end
      if (seen[64] !== expected[64]) begin
        fail($sformatf("%s: tlast expected %b got %b", where, expected[64], seen[64]));
-@@ -583,6 +604,11 @@
+@@ -583,6 +675,11 @@
          fail($sformatf("%s: tuser expected %09h got %09h", where, expected[100:65], seen[100:65]));
        end
      end
@@ -451,7 +529,7 @@ make eco-src applies it with patch -p1 to a copy of the project and regenerates 
    endfunction
  
    // A new beat is judged when it is first presented, and must then stay until taken.
-@@ -1079,7 +1105,7 @@
+@@ -1079,7 +1176,7 @@
  
      task load_case(input string name, input int slabs);
        string folder;
@@ -460,7 +538,83 @@ make eco-src applies it with patch -p1 to a copy of the project and regenerates 
        for (int index = 0; index < CONFIG_WORDS; index++) begin
          case_config[index] = '1;
        end
-@@ -2029,42 +2055,51 @@
+@@ -1237,6 +1334,7 @@
+       end
+ `ifdef INTERNAL_CHECKS
+       check_fill_resets();
++      check_tie_events();
+ `endif
+       note($sformatf("%0d errors", error_count));
+       if (error_count == 0) begin
+@@ -1374,19 +1472,9 @@
+       finish_test();
+     endtask
+ 
+-    // Data path reset alone in mid-traffic.
+-    task test_rst_dsp();
+-      logic [31:0] data;
+-      start_test("rst_dsp", "stalls", 2, 60000);
+-      enable();
+-      queue_slab(0);
+-      queue_slab(1);
+-      wait_out_position(1, 20, 20000);
+-
+-      // reset between clk_dsp edges
+-      // The wait puts the reset inside a rotation table fill, while a phase is still in flight, so
+-      // that the reset has to stop a fill.
+-      dsp_wait(75);
++    // Reset the data path between clk_dsp edges. The receiver drops the cell it had not completed and
++    // every slab not yet started, and the counts start again from 0.
++    task reset_data_path();
+       in_abort = 1;
+       pending_slabs.delete();
+       pending_cycles.delete();
+@@ -1397,12 +1485,12 @@
+       dsp_wait(2);
+       wait_status(DSP_RESET, DSP_RESET, 8, "DSP_RESET while rst_dsp_n is low");
+       dsp_wait(20);
+-
+-      // offer a start of range bin in the first cycle after the release
+       out_cells = 0;
+       in_slabs_whole = 0;
+-      queue_slab(1);
+-      queue_slab(0);
++    endtask
++
++    // Release the reset between clk_dsp edges. A beat queued before the release must wait in the first cycle.
++    task release_data_path();
+       dsp_sync();
+       rst_dsp_n = 1'b1;
+       note("rst_dsp_n high");
+@@ -1423,6 +1511,27 @@
+         fail($sformatf("STATUS reads 0x%08h after DSP_RESET was cleared", ahb_read_data[1]));
+       end
+       expect_register(CTRL, 32'h1);
++    endtask
++
++    // Data path reset alone in mid-traffic.
++    task test_rst_dsp();
++      logic [31:0] data;
++      start_test("rst_dsp", "stalls", 2, 60000);
++      enable();
++      queue_slab(0);
++      queue_slab(1);
++      wait_out_position(1, 20, 20000);
++
++      // reset between clk_dsp edges
++      // The wait puts the reset inside a rotation table fill, while a phase is still in flight, so
++      // that the reset has to stop a fill.
++      dsp_wait(75);
++      reset_data_path();
++
++      // offer a start of range bin in the first cycle after the release
++      queue_slab(1);
++      queue_slab(0);
++      release_data_path();
+ 
+       wait_input_done(3 * SLAB_BEATS);
+       wait_output_slabs(2, SLAB_BEATS + 4000);
+@@ -2029,42 +2138,51 @@
        finish_test();
      endtask
  
@@ -525,13 +679,14 @@ make eco-src applies it with patch -p1 to a copy of the project and regenerates 
        enable();
        queue_slab(0);
        wait_input_done(SLAB_BEATS + 2000);
-@@ -2073,11 +2108,25 @@
+@@ -2073,11 +2191,63 @@
        finish_test();
      endtask
  
 +    // Ties between folds on two slabs, with tdata mismatches summed per cell so that the fold checks stay in view.
++    // Both slabs are then sent again after a data path reset and after a drain that meet tied cells in flight.
 +    task test_ties();
-+      start_test("ties", "ties", 2, 40000);
++      start_test("ties", "ties", 2, 90000);
 +      check_case_cells("ties", 2);
 +      data_by_cell = 1;
 +      enable();
@@ -540,6 +695,43 @@ make eco-src applies it with patch -p1 to a copy of the project and regenerates 
 +      wait_input_done(2 * SLAB_BEATS + 2000);
 +      wait_output_slabs(2, 2 * SLAB_BEATS + 4000);
 +      check_counters("ties");
++
++      // reset with the egress held on cell 0
++      // The wait puts the reset on cell 3 in the compare tree and cell 2 in the decision queue, behind
++      // cells 0 and 1 in the rotation halves.
++      queue_slab(0);
++      stop_output_at(out_slabs_started + 1, 0, 10, SLAB_BEATS + 4000);
++      dsp_wait(244);
++      reset_data_path();
++      out_stall = 0;
++
++      // both slabs again, the first decision a twelve-way tie
++      queue_slab(0);
++      queue_slab(1);
++      release_data_path();
++      wait_input_done(3 * SLAB_BEATS);
++      wait_output_slabs(out_slabs_done + 2, SLAB_BEATS + 4000);
++      check_counters("ties after rst_dsp_n");
++
++      // drain while cell 1 is presented
++      // The wait starts the drain two cycles after cell 2 enters the holding register, so that cells 2
++      // and 3 reach the decision queue during the drain and must be discarded.
++      queue_slab(0);
++      wait_out_position(out_slabs_started + 1, 1, SLAB_BEATS + 4000);
++      dsp_wait(54);
++      disable_and_check();
++      wait_status(IDLE | RUNNING, IDLE, 50, "IDLE after the drain");
++      if (mon_active) begin
++        fail("drain did not end the output slab");
++      end
++
++      // both slabs again after the re-enable
++      enable();
++      queue_slab(0);
++      queue_slab(1);
++      wait_input_done(3 * SLAB_BEATS);
++      wait_output_slabs(out_slabs_done + 2, SLAB_BEATS + 4000);
++      check_counters("ties after the drain");
 +      finish_test();
 +    endtask
 +
@@ -552,7 +744,7 @@ make eco-src applies it with patch -p1 to a copy of the project and regenerates 
        configure();
        enable();
        queue_slab(0);
-@@ -2111,6 +2160,12 @@
+@@ -2111,6 +2281,12 @@
      if (!$value$plusargs("test=%s", test)) begin
        test = "workload";
      end
@@ -565,7 +757,7 @@ make eco-src applies it with patch -p1 to a copy of the project and regenerates 
      test_name = test;
      case (test)
        "workload": run.test_workload();
-@@ -2124,6 +2179,7 @@
+@@ -2124,6 +2300,7 @@
        "ahb": run.test_ahb();
        "folds": run.test_folds();
        "shifts": run.test_shifts();

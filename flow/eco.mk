@@ -35,10 +35,11 @@ $(ECO_DIR)/design.json: $(ECO_PATCH) FORCE
 	@python3 scripts/eco_design.py $(ECO_SRC) --out $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# the patched model, unit benches and testbench on the patched RTL, all runs and the ties
+# the patched model, unit benches and testbench on the patched RTL, all runs and the ties, in two and
+# four states
 eco-bench: eco-src
 	$(MAKE) -C $(ECO_SRC) --no-print-directory model-check unit
-	$(MAKE) -C $(ECO_SRC) --no-print-directory bench BENCH_TESTS="$(ECO_TESTS)"
+	$(MAKE) -C $(ECO_SRC) --no-print-directory bench bench-four-state BENCH_TESTS="$(ECO_TESTS)"
 
 # the ties run of the patched bench must fail on the frozen RTL
 eco-bench-frozen: eco-src
@@ -74,6 +75,10 @@ eco-diff-bad: $(ECO_DIR)/diff/edits.txt
 	  --ignore-ports scan_out --out $(ECO_DIR)/diff-bad --break > $(ECO_DIR)/diff-bad.log 2>&1; \
 	  then echo "eco-diff-bad: FAIL, swapped edits passed"; exit 1; \
 	  else grep '^eco_diff: FAIL' $(ECO_DIR)/diff-bad.log; echo "eco-diff-bad: failed as it must"; fi
+
+# A recursive run on the ECO layout (ECO_AS_BUILT) takes the stages below as built, and these rules
+# would shadow the frozen flow's rules of the same files.
+ifneq ($(LAYOUT_DIR),$(ECO_LAYOUT))
 
 # Each ECO step saves its database and reruns only when its inputs' content changes.
 eco_hash = @mkdir -p $(ECO_LAYOUT)/logs; { echo '$(PNR)'; sha256sum $(1); } > $@.new; \
@@ -116,6 +121,8 @@ $(ECO_LAYOUT)/final.odb: $(ECO_LAYOUT)/final.hash
 	@grep -h '^final func_slow clk_dsp\|^final func_fast clk_dsp\|^final antennas' $(ECO_LAYOUT)/logs/final.log
 
 $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/spey_dpc.v $(ECO_LAYOUT)/spey_dpc_slow.spef: $(ECO_LAYOUT)/final.odb
+
+endif
 
 eco-layout: $(ECO_LAYOUT)/final.odb
 
