@@ -11,12 +11,12 @@ ECO_TESTS = $(filter-out ties,$(BENCH_TESTS)) ties
 ECO_FROZEN_RTL = $(addprefix $(CURDIR)/,$(BENCH_RTL))
 ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DIR)/design.json"))["files"]))' 2>/dev/null)
 
-# Recursive runs on the ECO layout take its final database as it is.
-ECO_AS_BUILT = LAYOUT_DIR=$(ECO_LAYOUT) -o $(ECO_LAYOUT)/final.odb -o $(ECO_LAYOUT)/final.def \
-  -o $(ECO_LAYOUT)/spey_dpc_slow.spef -o $(ECO_LAYOUT)/spey_dpc.v
+# Recursive runs on the ECO layout take its final database as it is: with no stage list the frozen
+# flow defines no rule that could rebuild it, and neither do the ECO's own rules below.
+ECO_AS_BUILT = LAYOUT_DIR=$(ECO_LAYOUT) LAYOUT_STAGES=
 
 .PHONY: eco-src eco-synth eco-bench eco-bench-frozen eco-diff eco-layout eco-gds eco-views eco-equiv
-.PHONY: eco-checks eco-signoff eco-handoff eco-clean eco-diff-bad eco-picture
+.PHONY: eco-checks eco-signoff eco-handoff eco-clean eco-diff-bad eco-picture eco-view-diff
 
 # copy the project and apply the patch
 eco-src: $(ECO_DIR)/design.json
@@ -76,8 +76,6 @@ eco-diff-bad: $(ECO_DIR)/diff/edits.txt
 	  then echo "eco-diff-bad: FAIL, swapped edits passed"; exit 1; \
 	  else grep '^eco_diff: FAIL' $(ECO_DIR)/diff-bad.log; echo "eco-diff-bad: failed as it must"; fi
 
-# A recursive run on the ECO layout (ECO_AS_BUILT) takes the stages below as built, and these rules
-# would shadow the frozen flow's rules of the same files.
 ifneq ($(LAYOUT_DIR),$(ECO_LAYOUT))
 
 # Each ECO step saves its database and reruns only when its inputs' content changes.
@@ -136,8 +134,9 @@ eco-views: eco-layout
 eco-equiv: eco-layout
 	$(MAKE) -C $(ECO_SRC) --no-print-directory equiv EQUIV_NETLIST=$(CURDIR)/$(ECO_LAYOUT)/spey_dpc.v EQUIV_DIR=build/equiv-eco
 
-# The project's own checks on the ECO layout, with the patched RTL and its synthesis. The ECO leaves
-# every scan connection as it was, so the chains are the released layout's.
+# The project's own checks on the ECO layout, with the patched RTL and its synthesis, the reset check
+# on its netlist too, and the floorplan and scan targets on its final DEF. The ECO leaves every scan
+# connection as it was, so the chains are the released layout's.
 eco-checks: eco-gds eco-views
 	$(MAKE) --no-print-directory -k $(ECO_AS_BUILT) checks CHECK_DIR=$(ECO_DIR)/checks CHECK_SYNTH=$(ECO_SYNTH) \
 	  CHECK_CHAINS=$(LAYOUT_DIR)/reports/scan_chains.txt \
@@ -145,6 +144,9 @@ eco-checks: eco-gds eco-views
 	  POWER_BENCH='$$(CHECK_MODELS) $$(POWER_NETLIST) $(ECO_SRC)/tb/spey_dpc_tb.sv tb/power_trace_tb.sv'
 	$(MAKE) --no-print-directory $(ECO_AS_BUILT) reset-check-netlist CHECK_DIR=$(ECO_DIR)/checks \
 	  RESET_CHECK_DIR=$(ECO_DIR)/checks/reset4 RESET_CHECK_NETLIST=$(ECO_DIR)/checks/layout.v RESET_CHECK_NAME=layout
+	$(call layout_check,$(ECO_LAYOUT)/final.def) > $(ECO_DIR)/checks/floorplan.log 2>&1 \
+	  || { grep FAIL $(ECO_DIR)/checks/floorplan.log; exit 1; }
+	@tail -n 1 $(ECO_DIR)/checks/floorplan.log
 
 # sign-off of the ECO, then the own checks on its layout
 eco-signoff: eco-gds eco-views
@@ -166,3 +168,11 @@ $(ECO_LAYOUT)/eco.png: $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/touched_nets.txt fl
 	$(PYTHON_EXE) flow/picture_units.py --def $< --out $@ --width 720 --nets $(ECO_LAYOUT)/touched_nets.txt
 
 eco-picture: $(ECO_LAYOUT)/eco.png
+
+# the ECO's abstract and timing views against the frozen design's hand-off, for the integration notes
+eco-view-diff:
+	@test -s $(HANDOFF_DIR)/MANIFEST.tsv || { echo "eco-view-diff: FAIL, no frozen hand-off, run make handoff"; exit 1; }
+	@test -s $(ECO_DIR)/handoff/MANIFEST.tsv || { echo "eco-view-diff: FAIL, no ECO hand-off, run make eco-handoff"; exit 1; }
+	python3 scripts/compare_views.py --old $(HANDOFF_DIR) --new $(ECO_DIR)/handoff --liberty $(HANDOFF_LIBS) \
+	  > $(ECO_DIR)/view_differences.txt || { cat $(ECO_DIR)/view_differences.txt; exit 1; }
+	@cat $(ECO_DIR)/view_differences.txt

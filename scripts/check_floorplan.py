@@ -154,7 +154,8 @@ def read_def(path):
     design['nets'] = {}
     for part in statements(text, 'NETS'):
         name = part.split()[1]
-        design['nets'][name] = re.findall(r'\( (\S+) (\S+) \)', part)
+        # connections only: a routed net's points follow its first '+'
+        design['nets'][name] = re.findall(r'\( (\S+) (\S+) \)', re.split(r'\s\+\s', part, maxsplit=1)[0])
     return design
 
 
