@@ -3,6 +3,7 @@ Design review
 
 Each row is a fault shown by working a concrete case through the plan, with the fix the plan now carries and the run that covers it.
 R1 to R11 come from the first reading of the requirements and the plan, S1 to S4 from a second reading of the fixed plan, R12 from a layout run, and C1 to C6 from the closure of the first signed-off layout.
+E1 to E4 come from the review of the release 1.1 change (decision ties to the fold nearest zero), which worked tie, reset and drain cases through the specification, the patch and the ECO plan and showed no fault: E1 lists the cases it worked, and E2 to E4 are weaknesses that it found without a failing case.
 
 .. list-table::
    :header-rows: 1
@@ -215,3 +216,38 @@ R1 to R11 come from the first reading of the requirements and the plan, S1 to S4
        port (runs, Mutant survivors).
      - ahb (one-cycle rst_fab_n pulses, rst_dsp_n release against clk_fab),
        sign-off mutants
+   * - E1
+     - No fault was shown in the release 1.1 change. Worked without a
+       failure: every set of tied folds (all 4,095) at five metric values,
+       twelve equal metrics at the extremes, each fold leading a preferred
+       one by 1, random cells, all at ``LANES`` = 12, 6, 4 and 3; a data path
+       reset 0 to 8 cycles after a twelve-way tie; resets and drains of the
+       whole block with the ties vectors at 364 timings; the ECO netlist's
+       384 holding and 24 fold data inputs traced to their new sources.
+     - none
+     - None needed.
+     - ties (two-state and four-state), tb_decide at 3, 4, 6 and 12 lanes,
+       eco-equiv, sign-off equiv and rtl in signoff-6
+   * - E2
+     - The ``rst_dsp`` and ``disable`` runs use the stalls vectors, so no
+       tie is in flight when the data path is reset or drained.
+     - low
+     - The ties run now resets the data path and drains the block with tied
+       cells in the compare tree and the decision queue, then checks both
+       slabs again. It still cannot tell whether the decision's own valid
+       registers reset, because the reset empties the pipeline by itself.
+     - ties
+   * - E3
+     - "Of folds with equal M" in the plan's arithmetic could be read as any
+       two equal folds rather than those sharing the largest M.
+     - low
+     - The plan now says "where several folds share the largest M".
+     - plan, Arithmetic
+   * - E4
+     - No register tells which tie rule a block uses: INFO is the same in
+       1.0.1 and 1.1.
+     - low
+     - None in the block, because the change leaves every register as
+       specified. The release notes and the integration notes give the
+       rule of each release, and the top must know which it integrates.
+     - release notes, 1.1

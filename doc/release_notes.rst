@@ -1,6 +1,54 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 changes the decision rule. Where several folds share the largest
+metric, the block now reports the fold nearest zero, and of two at the same
+distance the negative one: 0, -1, +1, -2, +2, -3, +3, -4, +4, -5, +5, -6.
+Release 1.0.1 reports the lowest fold, so a cell without signal (twelve
+equal metrics) reads as fold -6, the largest negative velocity, where it now
+reads as fold 0. Everything else at the ports, ``m_axis_tuser``'s layout
+included, stays as specified.
+
+The change is an ECO on the released routed database. The RTL, model and
+bench changes are the patch ``eco/decision_ties.patch``, which ``make
+eco-src`` applies to a copy of the project, and the frozen design's RTL and
+scripts are those of release 1.0.1, so ``make`` still rebuilds its layout.
+``make eco-layout`` moves 405 register data pins of the released layout to
+nets that already carry their new functions and reroutes the 414 nets that
+they touch, with every other wire held. No cell is added, moved, resized or
+removed: the ECO is in the metal and via layers alone (runs, Release 1.1
+ECO). ``make eco-handoff`` builds the hand-off from the ECO database into
+``build/eco/handoff``, and its manifest names the ECO and the commit.
+
+What changed
+~~~~~~~~~~~~
+
+- The decision rule on a tie (plan, Arithmetic and Fold decision;
+  interface, Egress stream).
+- The bench has a twelfth run, ``ties``: an all-zero cell, twelve-way
+  ties, -k against +k for each k, ties of folds that are not neighbours,
+  ties that include -6, every pair of folds, cells where a less preferred
+  fold wins by exactly 1, and a data path reset and a drain with tied
+  cells in flight. The release 1.0.1 RTL fails it at its first tie.
+- The ``folds`` vectors are regenerated for the new rule. Seven of their
+  cells have tied largest metrics, and their expected folds change.
+- For the top: the abstract is unchanged (pin order in the LEF file aside),
+  and the clock tree and every cell are in place. The timing views differ
+  where rerouted wires now run beside port nets (Integration notes,
+  Release 1.1).
+
+Still open
+~~~~~~~~~~
+
+- No register tells which tie rule a block uses, since INFO is unchanged.
+  The top must know which release it integrates.
+- The ``ties`` run cannot show whether the decision's own valid registers
+  reset, since the reset empties its pipeline by itself.
+- The items still open in release 1.0.1, below, stand for 1.1 too.
+
 Release 1.0.1
 -------------
 
