@@ -40,6 +40,20 @@ What changed
   where rerouted wires now run beside port nets (Integration notes,
   Release 1.1).
 
+Figures of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+The release run is ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+checkout of commit 50c4394, which the tag v1.1 names, with an empty
+``build/`` (runs, Release run of 1.1). It rebuilt the frozen layout and the
+ECO byte for byte, gave SIGNOFF PASS for the frozen design (signoff-8, 29
+checks) and for the ECO (signoff-9, 30 checks, [frozen] and its goals
+included), and every own check passed on both layouts. Every figure of the
+README's table comes from that run. On the ECO: setup +19.0 ps, hold +4.7 ps
+(FF), port-register skew 16.5 ps, IR drop VDD 0.63% and VSS 0.86%, full-load
+power 135.1 mW (block estimate), no cell added, removed, moved or resized,
+414 nets rerouted. The run's record was committed after the tag.
+
 Still open
 ~~~~~~~~~~
 

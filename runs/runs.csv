@@ -18,3 +18,5 @@ signoff-5,07720db,sign-off (release),19.7,0,4.4,0,0,78739,94679,release-1-0-1.rs
 eco-1,7c7f61c,ECO layout (edits and touched nets routed),17.8,0,5.2,0,0,78739,94679,eco-1-1.rst
 signoff-6,669622d+,sign-off ECO (failed: gatesim power ir; ECO files not yet committed),19.0,0,4.7,0,0,78739,94679,eco-1-1.rst
 signoff-7,e0f5a99,sign-off ECO (record),19.0,0,4.7,0,0,78739,94679,eco-1-1.rst
+signoff-8,50c4394,sign-off (release 1.1 run; frozen design),19.7,0,4.4,0,0,78739,94679,release-1-1.rst
+signoff-9,50c4394,sign-off (release 1.1 run; ECO),19.0,0,4.7,0,0,78739,94679,release-1-1.rst
