@@ -98,7 +98,7 @@ $(ECO_LAYOUT)/touched.hash: $(ECO_LAYOUT)/edited.odb flow/eco_route.tcl flow/set
 $(ECO_LAYOUT)/touched_routed.def: $(ECO_LAYOUT)/touched.hash
 	@echo "eco: running route, log in $(ECO_LAYOUT)/logs/route.log"
 	@$(ECO_PNR) flow/eco_route.tcl > $(ECO_LAYOUT)/logs/route.log 2>&1 || { tail -n 20 $(ECO_LAYOUT)/logs/route.log; exit 1; }
-	@grep -h '^eco:\|DRT-0199\|GRT-0014' $(ECO_LAYOUT)/logs/route.log | tail -n 3
+	@grep -h '^eco:' $(ECO_LAYOUT)/logs/route.log
 
 # their wires spliced into the edited design, as the database that the final stage reads
 $(ECO_LAYOUT)/eco.def: $(ECO_LAYOUT)/touched_routed.def scripts/eco_splice.py

@@ -54,5 +54,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route -congestion_report_file $report_dir/eco_groute_congestion.rpt -verbose
 detailed_route -output_drc $report_dir/eco_route_drc.rpt -verbose 1
+
+# count the router's markers that are left
+set handle [open $report_dir/eco_route_drc.rpt]
+set markers [regexp -all {violation type} [read $handle]]
+close $handle
+puts "eco: $markers router markers left on the touched nets"
 write_def $directory/touched_routed.def
 puts "eco: wrote $directory/touched_routed.def"

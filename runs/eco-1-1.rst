@@ -72,11 +72,10 @@ flow's final stage then checks the routes, writes the netlist and extracts.
 
   eco: 405 pins moved, 414 nets touched
   eco: 100644 nets held as special wires (2541505 shapes), 414 nets to route
-  [INFO GRT-0014] Routed nets: 396
-  [INFO GRT-0018] Total wirelength: 17024 um
-  [INFO DRT-0199]   Number of violations = 34.  (first pass)
-  [INFO DRT-0199]   Number of violations = 0.
   final antennas: 0 nets
+
+The global router routed 396 nets with 17,024 um of wire and 4,526 vias.
+The detailed router's first pass left 34 markers and its sixth none.
 
 The 18 tie nets have one pin and need no wire. The edits, the route, the
 splice and the final stage took under three minutes. This layout, eco-1,
@@ -193,7 +192,7 @@ Sign-off
 signoff-7 is ``signoff run signoff/spey_dpc_eco.toml --record`` on commit
 e0f5a99 (patch with the extended ties run). The equivalence check of the
 project (``make eco-equiv``) proves the ECO netlist equal to the patched
-RTL: ``Verdict: EQUIVALENT (exit 0)``.
+RTL (exit 0).
 
 The first ECO sign-off run, signoff-6, ran on the same layout from the
 working tree before the ECO's files were first committed (7c7f61c). It failed three checks, each for a

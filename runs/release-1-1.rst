@@ -29,12 +29,12 @@ The frozen layout is rebuilt byte for byte as route-5b (release 1.0 and
   9838e959a32d4dcae970477b24a898a0f9253dc824dc0245c24a10c39186314b  build/eco/layout/final.def
   8b78e3b658e3777167d34fc6ce6306003da055d1455a239bb3fa49e29bfad35b  build/eco/layout/final.gds
 
-The ECO steps printed::
+The equivalence check of ``make eco-equiv`` proved the ECO netlist equal to
+the patched RTL (exit 0). The ECO steps printed::
 
   eco_diff: 405 registers changed, 405 pins rewired, 414 nets touched, 0 cells added, 18 cells left without loads
   eco: 405 pins moved, 414 nets touched
   eco: wires removed from 414 nets
-  [eqcheck] Verdict: EQUIVALENT (exit 0)
 
 Sign-off of the frozen design (signoff-8)
 -----------------------------------------
