@@ -103,3 +103,16 @@ Continuous integration
 beside the release run, passed in 1,821 s. It now also applies the patch to
 a copy and runs the patched model checks, unit benches and testbench, and
 the ties run on the frozen RTL, which fails as it must.
+
+Hand-off and planted faults
+---------------------------
+
+In the same clone after the run: ``make handoff`` wrote 24 files
+(check_views: PASS, manifest at commit 50c4394); ``make eco-handoff`` wrote
+24 files from the ECO database (check_views: PASS, manifest naming "ECO
+decision_ties (release 1.1)" and commit 50c4394); ``make eco-view-diff``
+gave the differences of the integration notes (Release 1.1): LEF 0
+differences, pin order aside, and the largest Liberty difference 5.66 ps at
+slow and 2.91 ps at fast on the ``m_axis_tvalid`` clock-to-output arc.
+``make -k checks-bad handoff-bad eco-diff-bad`` failed every check on its
+bad input, as it must.
