@@ -8,7 +8,6 @@ include tools/tools.mk
 include tools/synth.mk
 include flow/layout.mk
 -include tools/sim.mk
-include flow/eco.mk
 -include tb/formal/survivors.mk
 -include scripts/checks.mk
 -include scripts/handoff.mk
@@ -65,8 +64,8 @@ route-check-bad: $(LAYOUT_DIR)/final.odb
 equiv-routed: $(LAYOUT_DIR)/final.odb
 	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/spey_dpc.v EQUIV_DIR=build/equiv-routed
 
-# what continuous integration runs, with the release 1.1 patch on its RTL and bench
-ci: model-check unit bench-four-state function synth equiv layout layout-check layout-check-bad early layout-final route-check route-check-bad equiv-routed eco-bench eco-bench-frozen
+# what continuous integration runs
+ci: model-check unit bench-four-state function synth equiv layout layout-check layout-check-bad early layout-final route-check route-check-bad equiv-routed
 
 # the whole sign-off on a clean build, then the project's own checks
 # A release gives SIGNOFF_FLAGS=--release, so that the same run also meets the release bars.
@@ -75,4 +74,3 @@ SIGNOFF_FLAGS ?=
 signoff: layout-gds layout-views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/spey_dpc
 	$(MAKE) -k checks
-	$(MAKE) eco-bench eco-bench-frozen eco-equiv eco-signoff

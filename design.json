@@ -78,7 +78,8 @@
       "+test=framing",
       "+test=ahb",
       "+test=folds",
-      "+test=shifts"
+      "+test=shifts",
+      "+test=ties"
     ]
   },
   "spec": "doc/plan.rst",

@@ -206,7 +206,7 @@ largest metric, the fold reported depends on the release:
      - Fold reported on a tie
    * - 1.0, 1.0.1
      - The lowest fold. A cell whose twelve metrics are equal reports -6.
-   * - 1.1
+   * - 1.1, 2.0
      - The fold nearest zero, and of two at the same distance the negative
        one (plan, Arithmetic). A cell whose twelve metrics are equal reports
        0.

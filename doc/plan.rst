@@ -232,9 +232,9 @@ by n > 0 the rounded integer result is
        complement.
    * - Decision
      - f* = the fold with the largest M. Where several folds share the
-       largest M, release 1.1 takes the first of them in the order 0, -1,
-       +1, -2, +2, -3, +3, -4, +4, -5, +5, -6, and releases 1.0 and 1.0.1
-       take the lowest of them.
+       largest M, the first of them in the order 0, -1, +1, -2, +2, -3, +3,
+       -4, +4, -5, +5, -6 is taken (from release 1.1). Releases 1.0 and
+       1.0.1 took the lowest of them.
        v* = d + 64f*.
    * - Correction
      - For a sample x of slot m, c and s come from phase(v*, t[m] - t[0]).
@@ -357,7 +357,8 @@ pipelined compare tree (12 to 6 to 3 to 2 to 1) picks the largest metric.
 Its leaves hold the folds in the order of preference on a tie (Arithmetic),
 and every node keeps its left input unless the right one is strictly
 greater, so the preferred fold wins a tie. In releases 1.0 and 1.0.1 the
-leaves held the folds from -6 upwards, so the lower fold won. The fold of
+leaves held the folds from -6 upwards, so the lower fold won, and release 1.1
+changed the order by a metal-only ECO. The fold of
 each leaf is a constant, and the holding register places each metric on the
 leaf of its fold. The tree's first level registers the six compare results
 with the metrics and selects one cycle later, because compare and select do
@@ -873,16 +874,15 @@ final netlists, always with the project's macro model.
      - Each fold from -6 to +5 wins, ties between folds, saturation of the
        pair product and the correction, SHIFT from 0 to 31.
    * - ties
-     - Release 1.1 only. Ties of the largest metric on two slabs, listed
+     - From release 1.1. Ties of the largest metric on two slabs, listed
        below. The fold and metric in ``m_axis_tuser`` and every corrected
        sample are checked against the model. The run then resets the data
        path and later disables the block, each time with tied cells in
        flight, and after each it sends both slabs again and checks them in
        full.
 
-The release 1.1 testbench, model and vector generator come with the ECO patch
-(``eco/decision_ties.patch``), which also regenerates the ``folds`` vectors for
-the new rule. The ties run decides the cells of ``tests/cases/ties`` as
+The model and the vector generator decide ties by the rule of release 1.1,
+and the ``folds`` vectors follow it. The ties run decides the cells of ``tests/cases/ties`` as
 follows. Every tie is exact in the block's integer arithmetic, and the
 generator checks each cell's outcome with the model before it writes the
 vectors.
@@ -893,7 +893,7 @@ vectors.
 
    * - Cells
      - Largest metric held by
-     - Fold in 1.1
+     - Fold from 1.1
      - Fold in 1.0.1
    * - 0
      - All twelve folds, every sample 0

@@ -136,9 +136,14 @@ def lane_metrics(cell, doppler_bin, config):
 
 
 # decision
+# Of equal metrics the fold nearest zero wins, and of two at the same distance the negative one.
+TIE_ORDER = tuple(sorted(FOLDS, key=lambda fold: (abs(fold), fold)))
+
+
 def decide(metrics):
-    best_lane = 0
-    for lane in range(1, len(metrics)):
+    best_lane = FOLDS.index(TIE_ORDER[0])
+    for fold in TIE_ORDER[1:]:
+        lane = FOLDS.index(fold)
         if metrics[lane] > metrics[best_lane]:
             best_lane = lane
     return FOLDS[best_lane], metrics[best_lane]

@@ -2,6 +2,7 @@
 # testbench vectors from the reference model
 
 import argparse
+import itertools
 import math
 import os
 import random
@@ -234,6 +235,12 @@ def expect_nonzero(result):
     assert 0 not in result.metrics, "a metric is zero"
 
 
+def expect_decided(fold):
+    def check(result):
+        assert result.fold == fold, f"decided fold {result.fold}, expected {fold}"
+    return check
+
+
 # free channels for output tests
 def driven_cell(config, doppler_bin, driver, fold):
     product = scaled(fold_vectors(config, driver, doppler_bin)[fold], PAIR_RADIUS)
@@ -444,7 +451,7 @@ def folds_case(directory):
     slab = []
     checks = {}
 
-    # zero cell, every metric 0 and fold -6
+    # zero cell, every metric 0
     slab.append([(0, 0)] * CHANNELS)
     checks[0] = [expect_top(FOLDS)]
 
@@ -540,7 +547,7 @@ def folds_case(directory):
     slab.append(product_cell(config, {close[0]: (-product[0], -product[1])}))
     checks[doppler_bin] = [expect_top([-6, 5]), expect_negative]
 
-    # large samples facing zero partners, every product 0 and fold -6
+    # large samples facing zero partners, every product 0
     doppler_bin = len(slab)
     cell = [(0, 0)] * CHANNELS
     for pair_index, pair in enumerate(config.pairs):
@@ -699,12 +706,185 @@ def shift_max_case(directory):
                                          "output saturated high", "output saturated low"])
 
 
+# Slot differences whose pairs steer the tie cells, grouped by the step between folds (about 30, 90, 180,
+# 120, 150 and 3 degrees, and the wrap that splits the folds in two).
+TIE_GROUPS = [(5461, 5462), (16384, 49152), (32768,), (21844,), (26771, 27307), (535,), (65535,)]
+
+
+# Product that adds exactly the same to two folds, or None where none points usefully between them.
+def tie_product(low, high, radius=PAIR_RADIUS):
+    if low == high:
+        return scaled(low, radius)
+    if low[0] + high[0] == 0 and low[1] + high[1] == 0:
+        return None
+    product = chord_product(low, high, 0, radius)
+    return None if product in (None, (0, 0)) else product
+
+
+def pair_metrics(vectors, product):
+    return [product[0] * vectors[fold][0] + product[1] * vectors[fold][1] for fold in FOLDS]
+
+
+# Every pair of a group adds the same to both folds, so the two tie exactly whatever the sign of each group.
+# The signs are chosen so that the two folds lead the other ten by the widest margin.
+def tie_products(config, doppler_bin, folds):
+    first, second = folds
+    groups = []
+    for differences in TIE_GROUPS:
+        products = {}
+        metrics = [0] * len(FOLDS)
+        for pair_index in pairs_with_difference(config, set(differences)):
+            vectors = fold_vectors(config, pair_index, doppler_bin)
+            product = tie_product(vectors[first], vectors[second])
+            if product is not None:
+                products[pair_index] = product
+                metrics = [total + part for total, part in zip(metrics, pair_metrics(vectors, product))]
+        groups.append((products, metrics))
+
+    best_margin = None
+    for signs in itertools.product((1, 0, -1), repeat=len(groups)):
+        metrics = [sum(sign * group[1][lane] for sign, group in zip(signs, groups)) for lane in range(len(FOLDS))]
+        margin = metrics[FOLDS.index(first)] - max(metric for fold, metric in zip(FOLDS, metrics) if fold not in folds)
+        if best_margin is None or margin > best_margin:
+            best_margin = margin
+            best_signs = signs
+    require(best_margin > 0, f"ties: no cell makes folds {first} and {second} lead")
+
+    products = {}
+    signed = {}
+    for sign, (group_products, _) in zip(best_signs, groups):
+        for pair_index, product in group_products.items():
+            if sign:
+                products[pair_index] = (sign * product[0], sign * product[1])
+                signed[pair_index] = sign
+    return products, signed
+
+
+def tie_cell(config, doppler_bin, folds):
+    return product_cell(config, tie_products(config, doppler_bin, folds)[0])
+
+
+# Start from a tie of the two folds and move one pair so that winner leads preferred by exactly one. Where no
+# steering pair allows a step of one, an idle pair takes the step.
+def lead_cell(config, doppler_bin, winner, preferred):
+    products, signs = tie_products(config, doppler_bin, (preferred, winner))
+    idle = [pair_index for pair_index in range(PAIRS) if pair_index not in products]
+    for pair_index in sorted(products) + idle:
+        sign = signs.get(pair_index, 1)
+        vectors = fold_vectors(config, pair_index, doppler_bin)
+        product = chord_product(vectors[preferred], vectors[winner], sign)
+        if product is not None and product != (0, 0):
+            products[pair_index] = (sign * product[0], sign * product[1])
+            return product_cell(config, products)
+    raise RuntimeError(f"ties: no pair lets fold {winner} lead fold {preferred} by one")
+
+
+def preferred_fold(folds):
+    return min(folds, key=lambda fold: model.TIE_ORDER.index(fold))
+
+
+# Two slabs on the matching pair table with SHIFT 4. Ties of many folds and near ties come first, then every
+# two folds tie once for the largest metric, and pure noisy targets fill the rest. The decided fold of each
+# constructed cell is the one that the order of preference on a tie gives.
+def ties_case(directory):
+    rng = random.Random(0x7135)
+    config = matching_config(rng, 4)
+    wrap = pairs_with_difference(config, {65535})
+    quarter_turn = pairs_with_difference(config, {16384})
+    half_turn = pairs_with_difference(config, {32768})
+    close = pairs_with_difference(config, {535})
+    cells = []
+    checks = {}
+
+    # zero cell, every metric 0
+    cells.append([(0, 0)] * CHANNELS)
+    checks[0] = [expect_top(FOLDS), expect_decided(0)]
+
+    # large samples facing zero partners, every metric 0 and every output sample nonzero
+    cell = [(0, 0)] * CHANNELS
+    for pair_index, pair in enumerate(config.pairs):
+        cell[pair[pair_index % 2]] = (rng.randint(SAMPLE_LOW, SAMPLE_HIGH), rng.randint(SAMPLE_LOW, SAMPLE_HIGH))
+    cells.append(cell)
+    checks[1] = [expect_top(FOLDS), expect_decided(0)]
+
+    # twelve-way tie with a nonzero metric, on the bisector of the two table points of the wrap
+    index = len(cells)
+    products = {}
+    for pair_index in wrap:
+        vectors = fold_vectors(config, pair_index, index)
+        products[pair_index] = chord_product(vectors[-6], vectors[5], 0)
+    cells.append(product_cell(config, products))
+    checks[index] = [expect_top(FOLDS), expect_nonzero, expect_decided(0)]
+
+    # six-way tie of folds -6 to -1, each wrap pair favouring them by 40
+    index = len(cells)
+    products = {}
+    for pair_index in wrap:
+        vectors = fold_vectors(config, pair_index, index)
+        products[pair_index] = chord_product(vectors[0], vectors[-6], 40)
+        require(products[pair_index] is not None, "ties: no product favours folds -6 to -1")
+    cells.append(product_cell(config, products))
+    checks[index] = [expect_top([-6, -5, -4, -3, -2, -1]), expect_margin(-1, 0, 40 * len(wrap)), expect_decided(-1)]
+
+    # quarter-loop differences, three-way tie of -3, 1 and 5
+    index = len(cells)
+    products = {pair_index: scaled(fold_vectors(config, pair_index, index)[-3], PAIR_RADIUS)
+                for pair_index in quarter_turn}
+    cells.append(product_cell(config, products))
+    checks[index] = [expect_top([-3, 1, 5]), expect_decided(1)]
+
+    # half-loop differences, six-way ties of the odd folds and of the even folds
+    for fold, expected in ((-5, -1), (-6, 0)):
+        index = len(cells)
+        products = {pair_index: scaled(fold_vectors(config, pair_index, index)[fold], PAIR_RADIUS)
+                    for pair_index in half_turn}
+        cells.append(product_cell(config, products))
+        checks[index] = [expect_top(range(fold, 6, 2)), expect_decided(expected)]
+
+    # every metric negative, folds -6 and 5 tie at the ends of a 30 degree arc
+    index = len(cells)
+    vectors = fold_vectors(config, close[0], index)
+    product = chord_product(vectors[-6], vectors[5], 0)
+    cells.append(product_cell(config, {close[0]: (-product[0], -product[1])}))
+    checks[index] = [expect_top([-6, 5]), expect_negative, expect_decided(5)]
+
+    # a fold further from zero leads a preferred one by exactly one
+    for winner, preferred in ((1, -1), (-5, 0), (-6, 0), (4, 3)):
+        index = len(cells)
+        cells.append(lead_cell(config, index, winner, preferred))
+        checks[index] = [expect_fold(winner), expect_margin(winner, preferred, 1), expect_decided(winner)]
+
+    # every two folds tie once
+    for position, first in enumerate(FOLDS):
+        for second in FOLDS[position + 1:]:
+            index = len(cells)
+            cells.append(tie_cell(config, index % CELLS, (first, second)))
+            checks[index] = [expect_top([first, second]), expect_decided(preferred_fold((first, second)))]
+
+    # pure noisy targets fill the second slab
+    print(f"  ties: {len(cells)} constructed cells, {2 * CELLS - len(cells)} noisy target cells")
+    while len(cells) < 2 * CELLS:
+        index = len(cells)
+        doppler_bin = index % CELLS
+        fold = FOLDS[index % len(FOLDS)]
+        targets = [(rng.uniform(60, 170), model.velocity(doppler_bin, fold) + rng.uniform(-0.3, 0.3), 0.0,
+                    rng.uniform(0, 2 * math.pi))]
+        cells.append(target_cell(rng, config.slot_times, targets, rng.uniform(3, 20)))
+        checks[index] = [expect_unique]
+
+    results, counts, decided = write_case(directory, "ties", config, [cells[:CELLS], cells[CELLS:]])
+    check_cells("ties", results[0] + results[1], checks)
+    require_all_folds("ties", decided)
+    print(f"  ties: outcomes of {len(checks)} cells checked")
+
+
 CASES = {
     "workload": workload_case,
     "folds": folds_case,
     "stalls": stalls_case,
     "shift_zero": shift_zero_case,
     "shift_max": shift_max_case,
+    "ties": ties_case,
 }
 
 

@@ -27,7 +27,7 @@ HANDOFF_POWER = power_full.txt power_idle.txt power_partial.txt
 HANDOFF_FILES = $(HANDOFF_COPIES) spey_dpc.v spey_dpc_pwr.v $(HANDOFF_SDCS) $(HANDOFF_POWER) clock_insertion.txt \
   spey_dpc_pins.rst check_views.txt $(HANDOFF_SLACKS)
 
-.PHONY: handoff handoff-files handoff-bad handoff-bad-views
+.PHONY: handoff handoff-files handoff-bad handoff-bad-views view-diff
 
 # The layout is made first. A second make then reads the final DEF, which the power runs need
 # and which a clean checkout does not have when make starts.
@@ -250,3 +250,14 @@ handoff-bad-views: $(HANDOFF_CHECKED) $(HANDOFF_DIR)/spey_dpc_func_slow.sdc
 	@$(call handoff_alone,func,slow,$(HANDOFF_WORK)/bad/sdc_delay.sdc,$(HANDOFF_WORK)/bad/alone_sdc_delay.txt,bad_sdc_delay)
 	$(call handoff_expect_failure,sdc-delay,m_axis_tready clk_dsp setup,$(call handoff_check,$(HANDOFF_DIR)/spey_dpc.lef,$(HANDOFF_DIR)/spey_dpc_func_slow.lib,$(HANDOFF_DIR)/spey_dpc.v,$(HANDOFF_WORK)/bad/alone_sdc_delay.txt))
 	@echo "handoff-bad: every planted fault failed the views check"
+
+# this hand-off's abstract and timing views against an earlier release's hand-off, for the integration notes
+VIEW_BASE ?=
+
+view-diff:
+	@test -n "$(VIEW_BASE)" || { echo "view-diff: FAIL, give VIEW_BASE, the folder of the earlier hand-off"; exit 1; }
+	@test -s $(VIEW_BASE)/MANIFEST.tsv || { echo "view-diff: FAIL, no hand-off in $(VIEW_BASE)"; exit 1; }
+	@test -s $(HANDOFF_DIR)/MANIFEST.tsv || { echo "view-diff: FAIL, no hand-off, run make handoff"; exit 1; }
+	python3 scripts/compare_views.py --old $(VIEW_BASE) --new $(HANDOFF_DIR) --liberty $(HANDOFF_LIBS) \
+	  > $(HANDOFF_WORK)/view_differences.txt || { cat $(HANDOFF_WORK)/view_differences.txt; exit 1; }
+	@cat $(HANDOFF_WORK)/view_differences.txt

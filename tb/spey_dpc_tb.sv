@@ -81,6 +81,7 @@ module spey_dpc_tb;
 
   // bench state
   string test_name;
+  string cases_folder;
   int error_count;
   bit checks_on;
   real dsp_period_ns;
@@ -144,6 +145,11 @@ module spey_dpc_tb;
   real out_slab_first_ns [$];
   bit drain_armed;
   real drain_deadline_ns;
+
+  // tdata mismatches summed per cell instead of reported per beat
+  bit data_by_cell;
+  int cell_data_errors;
+  string cell_data_first;
 
   // register port
   typedef struct packed {
@@ -243,6 +249,9 @@ module spey_dpc_tb;
     out_cells = 0;
     drain_armed = 0;
     drain_deadline_ns = 0.0;
+    data_by_cell = 0;
+    cell_data_errors = 0;
+    cell_data_first = "";
     ahb_release_fab_reset = 0;
     ahb_release_dsp_reset = 0;
     ahb_start = 0;
@@ -440,6 +449,77 @@ module spey_dpc_tb;
       clear_before = dut.clear === 1'b1;
     end
   end
+
+  // cell between the holding register and the decision, and the events of the ties run that met one
+  bit decide_busy;
+  int decide_bin;
+  bit decide_reset_before;
+  bit drain_before;
+  int tie_resets;
+  int tie_drains;
+
+  initial begin
+    decide_busy = 0;
+    decide_bin = 0;
+    decide_reset_before = 0;
+    drain_before = 0;
+    tie_resets = 0;
+    tie_drains = 0;
+  end
+
+  // A cell is tied when two or more folds share its largest metric.
+  function automatic bit case_cell_tied(input int slab, input int cell_index);
+    logic signed [31:0] best;
+    int count;
+    best = case_metrics[(slab * CELLS + cell_index) * 12];
+    for (int fold = 1; fold < 12; fold++) begin
+      if ($signed(case_metrics[(slab * CELLS + cell_index) * 12 + fold]) > best) begin
+        best = case_metrics[(slab * CELLS + cell_index) * 12 + fold];
+      end
+    end
+    count = 0;
+    for (int fold = 0; fold < 12; fold++) begin
+      if ($signed(case_metrics[(slab * CELLS + cell_index) * 12 + fold]) == best) begin
+        count++;
+      end
+    end
+    return count > 1;
+  endfunction
+
+  // The ties run must start a data path reset and a drain with a tied cell in the decide. The cell is
+  // looked up in the slab at the egress, which is the only slab in the block at both events.
+  always @(negedge clk_dsp) begin : decide_ties
+    if (checks_on && test_name == "ties") begin
+      if (dut.u_decide.held_valid === 1'b1) begin
+        decide_busy = 1;
+        decide_bin = int'(dut.u_decide.held_tag);
+      end
+      if (dut.dsp_reset === 1'b1 && !decide_reset_before && decide_busy && case_cell_tied(mon_slab, decide_bin)) begin
+        tie_resets++;
+        note($sformatf("data path reset with tied cell %0d in the decide, %0d cells in the decision queue", decide_bin,
+                       dut.u_decision_queue.count));
+      end
+      if (dut.draining === 1'b1 && !drain_before && decide_busy && case_cell_tied(mon_slab, decide_bin)) begin
+        tie_drains++;
+        note($sformatf("drain with tied cell %0d in the decide, %0d cells in the decision queue", decide_bin,
+                       dut.u_decision_queue.count));
+      end
+      decide_reset_before = dut.dsp_reset === 1'b1;
+      drain_before = dut.draining === 1'b1;
+      if (dut.dsp_reset === 1'b1 || dut.decision_valid === 1'b1) begin
+        decide_busy = 0;
+      end
+    end
+  end
+
+  function automatic void check_tie_events();
+    if (test_name == "ties" && tie_resets == 0) begin
+      fail("no data path reset fell on a tied cell in the decide");
+    end
+    if (test_name == "ties" && tie_drains == 0) begin
+      fail("no drain began with a tied cell in the decide");
+    end
+  endfunction
 `endif
 
   // ---------------------------------------------------------------------------
@@ -567,9 +647,21 @@ module spey_dpc_tb;
     string where;
     expected = case_expected[mon_slab * SLAB_BEATS + mon_cell * BEATS + mon_beat];
     where = $sformatf("output slab %0d (case slab %0d) cell %0d beat %0d", out_slabs_started, mon_slab, mon_cell, mon_beat);
+    if (mon_beat == 0) begin
+      cell_data_errors = 0;
+    end
     if (seen[63:0] !== expected[63:0]) begin
-      fail($sformatf("%s: tdata %s expected %016h got %016h", where,
-                     field_name(mon_beat, seen[63:0] ^ expected[63:0]), expected[63:0], seen[63:0]));
+      if (!data_by_cell) begin
+        fail($sformatf("%s: tdata %s expected %016h got %016h", where,
+                       field_name(mon_beat, seen[63:0] ^ expected[63:0]), expected[63:0], seen[63:0]));
+      end
+      else begin
+        if (cell_data_errors == 0) begin
+          cell_data_first = $sformatf("beat %0d, %s expected %016h got %016h", mon_beat,
+                                      field_name(mon_beat, seen[63:0] ^ expected[63:0]), expected[63:0], seen[63:0]);
+        end
+        cell_data_errors++;
+      end
     end
     if (seen[64] !== expected[64]) begin
       fail($sformatf("%s: tlast expected %b got %b", where, expected[64], seen[64]));
@@ -582,6 +674,11 @@ module spey_dpc_tb;
       else begin
         fail($sformatf("%s: tuser expected %09h got %09h", where, expected[100:65], seen[100:65]));
       end
+    end
+    if (expected[64] && cell_data_errors > 0) begin
+      fail($sformatf("output slab %0d (case slab %0d) cell %0d: tdata differs on %0d beats, first at %s", out_slabs_started,
+                     mon_slab, mon_cell, cell_data_errors, cell_data_first));
+      cell_data_errors = 0;
     end
   endfunction
 
@@ -1079,7 +1176,7 @@ module spey_dpc_tb;
 
     task load_case(input string name, input int slabs);
       string folder;
-      folder = {"tests/cases/", name, "/"};
+      folder = {cases_folder, name, "/"};
       for (int index = 0; index < CONFIG_WORDS; index++) begin
         case_config[index] = '1;
       end
@@ -1237,6 +1334,7 @@ module spey_dpc_tb;
       end
 `ifdef INTERNAL_CHECKS
       check_fill_resets();
+      check_tie_events();
 `endif
       note($sformatf("%0d errors", error_count));
       if (error_count == 0) begin
@@ -1374,19 +1472,9 @@ module spey_dpc_tb;
       finish_test();
     endtask
 
-    // Data path reset alone in mid-traffic.
-    task test_rst_dsp();
-      logic [31:0] data;
-      start_test("rst_dsp", "stalls", 2, 60000);
-      enable();
-      queue_slab(0);
-      queue_slab(1);
-      wait_out_position(1, 20, 20000);
-
-      // reset between clk_dsp edges
-      // The wait puts the reset inside a rotation table fill, while a phase is still in flight, so
-      // that the reset has to stop a fill.
-      dsp_wait(75);
+    // Reset the data path between clk_dsp edges. The receiver drops the cell it had not completed and
+    // every slab not yet started, and the counts start again from 0.
+    task reset_data_path();
       in_abort = 1;
       pending_slabs.delete();
       pending_cycles.delete();
@@ -1397,12 +1485,12 @@ module spey_dpc_tb;
       dsp_wait(2);
       wait_status(DSP_RESET, DSP_RESET, 8, "DSP_RESET while rst_dsp_n is low");
       dsp_wait(20);
-
-      // offer a start of range bin in the first cycle after the release
       out_cells = 0;
       in_slabs_whole = 0;
-      queue_slab(1);
-      queue_slab(0);
+    endtask
+
+    // Release the reset between clk_dsp edges. A beat queued before the release must wait in the first cycle.
+    task release_data_path();
       dsp_sync();
       rst_dsp_n = 1'b1;
       note("rst_dsp_n high");
@@ -1423,6 +1511,27 @@ module spey_dpc_tb;
         fail($sformatf("STATUS reads 0x%08h after DSP_RESET was cleared", ahb_read_data[1]));
       end
       expect_register(CTRL, 32'h1);
+    endtask
+
+    // Data path reset alone in mid-traffic.
+    task test_rst_dsp();
+      logic [31:0] data;
+      start_test("rst_dsp", "stalls", 2, 60000);
+      enable();
+      queue_slab(0);
+      queue_slab(1);
+      wait_out_position(1, 20, 20000);
+
+      // reset between clk_dsp edges
+      // The wait puts the reset inside a rotation table fill, while a phase is still in flight, so
+      // that the reset has to stop a fill.
+      dsp_wait(75);
+      reset_data_path();
+
+      // offer a start of range bin in the first cycle after the release
+      queue_slab(1);
+      queue_slab(0);
+      release_data_path();
 
       wait_input_done(3 * SLAB_BEATS);
       wait_output_slabs(2, SLAB_BEATS + 4000);
@@ -2029,42 +2138,51 @@ module spey_dpc_tb;
       finish_test();
     endtask
 
-    // Every fold winning, ties and rounding corners, then the SHIFT extremes.
-    task check_case_cells(input string name);
+    // Of equal metrics the fold nearest zero wins, and of two at the same distance the negative one.
+    function int tie_rank(input int fold);
+      return fold < 0 ? -2 * fold - 1 : 2 * fold;
+    endfunction
+
+    // The expected fold of each cell carries the largest metric and comes first in the order of preference.
+    task check_case_cells(input string name, input int slabs);
       int winners [12];
       int ties;
       logic [103:0] last;
       logic signed [31:0] best;
+      logic signed [31:0] metric;
       int fold;
       for (int index = 0; index < 12; index++) begin
         winners[index] = 0;
       end
       ties = 0;
-      for (int doppler = 0; doppler < CELLS; doppler++) begin
-        last = case_expected[doppler * BEATS + BEATS - 1];
+      for (int cell_index = 0; cell_index < slabs * CELLS; cell_index++) begin
+        last = case_expected[cell_index * BEATS + BEATS - 1];
         fold = int'($signed(last[68:65]));
         best = last[100:69];
-        if (fold < -6 || fold > 5 || $signed(case_metrics[doppler * 12 + fold + 6]) != best) begin
-          fail($sformatf("case %s cell %0d: expected fold %0d does not carry metric %0d", name, doppler, fold, best));
+        if (fold < -6 || fold > 5 || $signed(case_metrics[cell_index * 12 + fold + 6]) != best) begin
+          fail($sformatf("case %s cell %0d: expected fold %0d does not carry metric %0d", name, cell_index, fold, best));
+          continue;
         end
-        for (int other = 0; other < 12; other++) begin
-          if (other < fold + 6 && $signed(case_metrics[doppler * 12 + other]) >= best || other > fold + 6 && $signed(case_metrics[doppler * 12 + other]) > best) begin
-            fail($sformatf("case %s cell %0d: fold %0d is not the first best", name, doppler, fold));
+        for (int other = -6; other <= 5; other++) begin
+          metric = case_metrics[cell_index * 12 + other + 6];
+          if (metric > best || metric == best && tie_rank(other) < tie_rank(fold)) begin
+            fail($sformatf("case %s cell %0d: fold %0d is not the preferred best, fold %0d has metric %0d", name, cell_index, fold,
+                           other, metric));
           end
-          if (other > fold + 6 && $signed(case_metrics[doppler * 12 + other]) == best) begin
+          if (other != fold && metric == best) begin
             ties++;
           end
         end
         winners[fold + 6]++;
       end
-      note($sformatf("case %s: wins by fold -6..5: %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d, %0d ties to a lower fold", name,
+      note($sformatf("case %s: wins by fold -6..5: %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d, %0d ties to a less preferred fold", name,
                      winners[0], winners[1], winners[2], winners[3], winners[4], winners[5], winners[6], winners[7], winners[8], winners[9],
                      winners[10], winners[11], ties));
     endtask
 
     task test_folds();
       start_test("folds", "folds", 1, 30000);
-      check_case_cells("folds");
+      check_case_cells("folds", 1);
       enable();
       queue_slab(0);
       wait_input_done(SLAB_BEATS + 2000);
@@ -2073,11 +2191,63 @@ module spey_dpc_tb;
       finish_test();
     endtask
 
+    // Ties between folds on two slabs, with tdata mismatches summed per cell so that the fold checks stay in view.
+    // Both slabs are then sent again after a data path reset and after a drain that meet tied cells in flight.
+    task test_ties();
+      start_test("ties", "ties", 2, 90000);
+      check_case_cells("ties", 2);
+      data_by_cell = 1;
+      enable();
+      queue_slab(0);
+      queue_slab(1);
+      wait_input_done(2 * SLAB_BEATS + 2000);
+      wait_output_slabs(2, 2 * SLAB_BEATS + 4000);
+      check_counters("ties");
+
+      // reset with the egress held on cell 0
+      // The wait puts the reset on cell 3 in the compare tree and cell 2 in the decision queue, behind
+      // cells 0 and 1 in the rotation halves.
+      queue_slab(0);
+      stop_output_at(out_slabs_started + 1, 0, 10, SLAB_BEATS + 4000);
+      dsp_wait(244);
+      reset_data_path();
+      out_stall = 0;
+
+      // both slabs again, the first decision a twelve-way tie
+      queue_slab(0);
+      queue_slab(1);
+      release_data_path();
+      wait_input_done(3 * SLAB_BEATS);
+      wait_output_slabs(out_slabs_done + 2, SLAB_BEATS + 4000);
+      check_counters("ties after rst_dsp_n");
+
+      // drain while cell 1 is presented
+      // The wait starts the drain two cycles after cell 2 enters the holding register, so that cells 2
+      // and 3 reach the decision queue during the drain and must be discarded.
+      queue_slab(0);
+      wait_out_position(out_slabs_started + 1, 1, SLAB_BEATS + 4000);
+      dsp_wait(54);
+      disable_and_check();
+      wait_status(IDLE | RUNNING, IDLE, 50, "IDLE after the drain");
+      if (mon_active) begin
+        fail("drain did not end the output slab");
+      end
+
+      // both slabs again after the re-enable
+      enable();
+      queue_slab(0);
+      queue_slab(1);
+      wait_input_done(3 * SLAB_BEATS);
+      wait_output_slabs(out_slabs_done + 2, SLAB_BEATS + 4000);
+      check_counters("ties after the drain");
+      finish_test();
+    endtask
+
     task run_shift_case(input string name);
       int slabs_before;
       slabs_before = out_slabs_done;
       load_case(name, 1);
-      check_case_cells(name);
+      check_case_cells(name, 1);
       configure();
       enable();
       queue_slab(0);
@@ -2111,6 +2281,12 @@ module spey_dpc_tb;
     if (!$value$plusargs("test=%s", test)) begin
       test = "workload";
     end
+    if (!$value$plusargs("cases=%s", cases_folder)) begin
+      cases_folder = "tests/cases/";
+    end
+    if (cases_folder.len() > 0 && cases_folder[cases_folder.len() - 1] != "/") begin
+      cases_folder = {cases_folder, "/"};
+    end
     test_name = test;
     case (test)
       "workload": run.test_workload();
@@ -2124,6 +2300,7 @@ module spey_dpc_tb;
       "ahb": run.test_ahb();
       "folds": run.test_folds();
       "shifts": run.test_shifts();
+      "ties": run.test_ties();
       default: begin
         fail($sformatf("unknown test %s", test));
         $finish;

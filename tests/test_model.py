@@ -123,13 +123,57 @@ def test_rom_generator():
             assert generated.read() == committed.read(), "rtl/dpc_trig_quarter.sv is out of date"
 
 
-# decision ties go to the lower fold
+# largest metric wins
 def test_decide():
-    assert model.decide([0] * 12) == (-6, 0)
-    metrics = [5, 9, 1, 9, 0, 0, 0, 9, 0, 0, 0, 0]
-    assert model.decide(metrics) == (-5, 9)
+    metrics = [5, 9, 1, 9, 0, 0, 0, 9, 0, 0, 0, 10]
+    assert model.decide(metrics) == (5, 10)
     metrics = [-7, -3, -9, -3, -8, -8, -8, -8, -8, -8, -8, -2]
     assert model.decide(metrics) == (5, -2)
+    metrics = [2 ** 31 - 1] + [2 ** 31 - 2] * 11
+    assert model.decide(metrics) == (-6, 2 ** 31 - 1)
+
+
+def lane(fold):
+    return FOLDS.index(fold)
+
+
+# ties go to the fold nearest zero, the negative one of two at the same distance
+def test_decide_ties():
+    assert model.TIE_ORDER == (0, -1, 1, -2, 2, -3, 3, -4, 4, -5, 5, -6)
+    assert model.decide([0] * 12) == (0, 0), "twelve equal metrics must give fold 0"
+    assert model.decide([-2 ** 31] * 12) == (0, -2 ** 31)
+    for distance in range(1, 6):
+        metrics = [0] * 12
+        metrics[lane(-distance)] = metrics[lane(distance)] = 7
+        assert model.decide(metrics) == (-distance, 7), f"tie of -{distance} and +{distance}"
+    cases = [
+        ({-6: 4, 5: 4}, 5),
+        ({-6: 4, -5: 4}, -5),
+        ({-6: 4, 0: 4}, 0),
+        ({-4: 4, 2: 4}, 2),
+        ({-3: 4, 1: 4, 5: 4}, 1),
+        ({-5: 4, -3: 4, -1: 4, 1: 4, 3: 4, 5: 4}, -1),
+        ({-6: -3, 5: -3}, 5),
+    ]
+    for tied, expected in cases:
+        metrics = [-9] * 12
+        for fold, metric in tied.items():
+            metrics[lane(fold)] = metric
+        assert model.decide(metrics) == (expected, metrics[lane(expected)]), f"tie of {sorted(tied)}"
+
+    # every two folds tied alone, against the order of preference
+    for first in FOLDS:
+        for second in FOLDS:
+            if first != second:
+                metrics = [1] * 12
+                metrics[lane(first)] = metrics[lane(second)] = 3
+                preferred = min(first, second, key=model.TIE_ORDER.index)
+                assert model.decide(metrics) == (preferred, 3), f"tie of {first} and {second}"
+
+    # a larger metric beats a preferred fold by one
+    metrics = [0] * 12
+    metrics[lane(-6)] = 1
+    assert model.decide(metrics) == (-6, 1)
 
 
 # correction worked by hand on slot 0, where the index is always 0
@@ -220,7 +264,7 @@ def test_vectors():
 
 
 TESTS = [test_rounding, test_pair_product, test_phase, test_table, test_rom_generator, test_decide,
-         test_correction, test_pure_target, test_packing, test_vectors]
+         test_decide_ties, test_correction, test_pure_target, test_packing, test_vectors]
 
 
 def main():

@@ -12,11 +12,12 @@ SBY ?= sby
 
 # two-state build of a bench from a file list: $(call survivor_build,DIR,LIST)
 survivor_build = $(VERILATOR) $(BENCH_VERILATOR_FLAGS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-  --Mdir $(1)/obj -o bench -f $(2) > $(1)/verilator.log 2>&1 || { grep -e '%Error' $(1)/verilator.log; exit 1; }
+  --Mdir $(1)/obj -o bench -f $(2) > $(1)/verilator.log 2>&1 || { tail -n 20 $(1)/verilator.log; exit 1; }
 
-# A run passes as the bench verdict says: exit 0, no BENCH FAIL, last line BENCH PASS.
+# A run passes as the bench verdict says: exit 0, no BENCH FAIL, and its last verdict line BENCH PASS.
+# Only the bench's own lines are read, so that no simulator's messages are matched here.
 survivor_passed = [ $$status -eq 0 ] && ! grep -q 'BENCH FAIL' $$log \
-  && grep -v -e '^- ' -e '^FIGURE ' -e '^poppy: ' -e '^PORT DIFFERENCES ' $$log | tail -n 1 | grep -qx 'BENCH PASS'
+  && grep -e '^BENCH ' $$log | tail -n 1 | grep -qx 'BENCH PASS'
 
 .PHONY: survivors internal-checks internal-checks-four-state internal-checks-bad survivor-cosim survivor-proofs
 
