@@ -72,9 +72,9 @@ $(CHECK_NETLIST): $(CHECK_DIR)/inputs/layout.def
 .PHONY: checks checks-bad check-slvt check-gating check-port-skew check-power check-reset4 check-scan
 .PHONY: check-slvt-bad check-gating-bad check-port-skew-bad check-power-bad check-reset4-bad check-scan-bad
 
-checks: check-slvt check-gating check-port-skew check-power check-reset4 check-scan
+checks: check-slvt check-gating check-port-skew check-power check-reset4 check-scan power-breakdown
 
-checks-bad: check-slvt-bad check-gating-bad check-port-skew-bad check-power-bad check-reset4-bad check-scan-bad ir-sources-bad
+checks-bad: check-slvt-bad check-gating-bad check-port-skew-bad check-power-bad check-reset4-bad check-scan-bad ir-sources-bad power-breakdown-bad
 	@echo "checks-bad: every check failed on its bad input"
 
 # fail unless the command fails: $(call expect_failure,NAME,COMMAND)

@@ -84,3 +84,33 @@ $(HANDOFF_POWER:%=$(HANDOFF_DIR)/%): $(HANDOFF_DIR)/%: $(if $(POWER_ROUTED),$(PO
 	@mkdir -p $(@D)
 	cp $< $@.new
 	@mv $@.new $@
+
+# full-load power by class and by unit, on the routed block with the workload window's activity
+BREAKDOWN_DIR = $(POWER_DIR)/breakdown
+
+$(BREAKDOWN_DIR)/breakdown.txt: $(POWER_INPUTS) $(POWER_DIR)/workload.vcd $(POWER_DIR)/workload.instances.tsv \
+    scripts/power_breakdown.tcl scripts/power_breakdown.py flow/settings.tcl
+	@test -n "$(POWER_ROUTED)" || { echo "power-breakdown: FAIL, no routed layout in $(LAYOUT_DIR)"; exit 1; }
+	@mkdir -p $(BREAKDOWN_DIR)/raw
+	@echo "power-breakdown: reading $(POWER_DESIGN), log in $(BREAKDOWN_DIR)/raw/run.log"
+	@POWER_DESIGN=$(POWER_DESIGN) POWER_SPEF=$(POWER_SPEF) POWER_SDC=$(LAYOUT_SDC) POWER_VCD=$(POWER_DIR)/workload.vcd \
+	  POWER_SCOPE=power_trace_tb/bench/dut POWER_OUT=$(BREAKDOWN_DIR)/raw/workload \
+	  $(POWER_PNR) scripts/power_breakdown.tcl > $(BREAKDOWN_DIR)/raw/run.log 2>&1 \
+	  || { tail -n 20 $(BREAKDOWN_DIR)/raw/run.log; exit 1; }
+	$(PYTHON) scripts/power_breakdown.py --raw $(BREAKDOWN_DIR)/raw/workload --out $(BREAKDOWN_DIR) \
+	  --reference $(POWER_DIR)/workload.instances.tsv
+
+power-breakdown: $(BREAKDOWN_DIR)/breakdown.txt
+	@sed -n '/^Classes/,/^Units/p' $<
+
+# A clock buffer left out of the raw data must fail the sums.
+power-breakdown-bad: $(BREAKDOWN_DIR)/breakdown.txt
+	@rm -rf $(BREAKDOWN_DIR)/bad
+	@mkdir -p $(BREAKDOWN_DIR)/bad
+	@for file in $(BREAKDOWN_DIR)/raw/workload.*; do cp $$file $(BREAKDOWN_DIR)/bad/$${file##*/}; done
+	@awk -F'\t' '!done && $$3 == "clock" && $$2 ~ /^BUF/ {done = 1; next} {print}' \
+	  $(BREAKDOWN_DIR)/raw/workload.instances.tsv > $(BREAKDOWN_DIR)/bad/workload.instances.tsv
+	$(call expect_failure,power-breakdown,$(PYTHON) scripts/power_breakdown.py --raw $(BREAKDOWN_DIR)/bad/workload \
+	  --out $(BREAKDOWN_DIR)/bad > $(BREAKDOWN_DIR)/bad/breakdown.log 2>&1; status=$$?; \
+	  grep 'FAIL' $(BREAKDOWN_DIR)/bad/breakdown.log; exit $$status)
+.PHONY: power-breakdown power-breakdown-bad
