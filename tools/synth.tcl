@@ -1,5 +1,5 @@
 # spey-dpc synthesis
-lassign $argv file_list sdc_file out_dir threads
+lassign $argv file_list sdc_file out_dir threads activity
 set top spey_dpc
 set platform $::env(FLOW_HOME)/platforms/asap7
 set reports $out_dir/reports
@@ -69,8 +69,13 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # arrival of the built tree. A zero latency keeps the estimated tree off the port paths.
 set_clock_latency 0 [all_clocks]
 
+# Price power by the ports of the workload run, from reset through the first full-load window, so
+# that clock gates and sizes follow what moves there
+puts "synthesis: activity from $activity"
+read_activity -scope power_trace_tb/bench/dut $activity
+
 puts "synthesis: building"
-synthesize -effort high -stages $out_dir/stages
+synthesize -effort high -power 3 -stages $out_dir/stages
 write_hints $out_dir/stages
 
 # Write the netlist
