@@ -8,6 +8,10 @@ set directory $::env(LAYOUT_DIR)
 set report_dir $directory/reports
 file mkdir $report_dir
 
+# give back setup slack by slower thresholds, on the extracted routes
+extract_for_timing
+source $flow_dir/vt_recovery.tcl
+
 # fill every gap in the rows
 filler_placement $fill_cells
 check_placement

@@ -24,7 +24,7 @@ pins_inputs := $(LAYOUT_DIR)/floorplan.odb flow/pins.tcl $(LAYOUT_COMMON)
 pdn_inputs := $(LAYOUT_DIR)/pins.odb flow/pdn.tcl $(LAYOUT_COMMON)
 prelim_inputs := $(LAYOUT_DIR)/pdn.odb $(LAYOUT_PLACE)
 scan_inputs := $(LAYOUT_DIR)/prelim.odb flow/scan_stitch.tcl $(LAYOUT_PLACE)
-global_inputs := $(LAYOUT_DIR)/scan.odb $(LAYOUT_PLACE)
+global_inputs := $(LAYOUT_DIR)/scan.odb flow/spares.tcl $(LAYOUT_PLACE)
 repair_inputs := $(LAYOUT_DIR)/global.odb $(LAYOUT_PLACE)
 placed_inputs := $(LAYOUT_DIR)/repair.odb $(LAYOUT_PLACE)
 
@@ -34,7 +34,7 @@ cts_inputs := $(LAYOUT_DIR)/placed.odb flow/cts.tcl flow/scan_restitch.tcl $(LAY
 groute_inputs := $(LAYOUT_DIR)/cts.odb flow/route.tcl $(LAYOUT_TIMED)
 route_inputs := $(LAYOUT_DIR)/groute.odb flow/route.tcl $(LAYOUT_TIMED)
 eco_inputs := $(LAYOUT_DIR)/route.odb flow/eco.tcl $(LAYOUT_TIMED)
-final_inputs := $(LAYOUT_DIR)/eco.odb flow/finish.tcl $(LAYOUT_TIMED)
+final_inputs := $(LAYOUT_DIR)/eco.odb flow/finish.tcl flow/vt_recovery.tcl $(LAYOUT_TIMED)
 gds_inputs := $(LAYOUT_DIR)/final.def flow/gds.py flow/settings.tcl
 views_inputs := $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/spey_dpc_slow.spef flow/views.tcl $(LAYOUT_TIMED)
 

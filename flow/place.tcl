@@ -19,6 +19,9 @@ switch $stage {
     # place again for timing from the stitched map
     global_placement -timing_driven -skip_initial_place -density $place_density
 
+    # add the spare groups where the logic now stands
+    source $flow_dir/spares.tcl
+
     # free the scan enable tree for later repairs
     foreach inst [[ord::get_db_block] getInsts] {
       if {[string match $scan_enable_prefix* [$inst getName]]} {

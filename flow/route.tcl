@@ -24,6 +24,7 @@ switch $stage {
     global_route -start_incremental
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     repair_timing -setup -setup_margin $setup_margin -skip_size_down
+    repair_timing -recover_power 100 -setup_margin $power_recovery_margin
     # Pad only the ends under the margin, where the router can be told so. By default its repair
     # also pads ends that meet the margin narrowly, which took 4,147 buffers where 610 ends were under it.
     repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options

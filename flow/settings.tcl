@@ -13,10 +13,11 @@ set slow_libs [concat \
   [lsort [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_{LVT,RVT,SLVT}_SS_nldm_220123.lib]] \
   $platform/lib/NLDM/$macro_master.lib]
 set site asap7sc7p5t
-# Scan flops stay free to size, in LVT as the clock tree sees them, beside the platform's own bars.
+# Scan flops stay in LVT as the clock tree sees them, beside the platform's own bars. Timing repair
+# may size them up to SDFHx2 only: the larger flops cost half as much again at every clock edge.
 set dont_use {
   *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* SDFL*
-  DFF*_R DFF*_SL SDF*_R SDF*_SL ICG*_R ICG*_SL ICG*DC_*
+  DFF*_R DFF*_SL SDF*_R SDF*_SL ICG*_R ICG*_SL ICG*DC_* SDFHx3* SDFHx4*
 }
 
 # floorplan
@@ -57,7 +58,15 @@ set scan_enable_fanout 24
 set scan_enable_buffer BUFx4_ASAP7_75t_L
 set scan_enable_prefix scan_enable_
 set scan_out_buffer BUFx2_ASAP7_75t_L
-set scan_arrival_window 5
+set scan_arrival_window 10
+
+# spare groups for metal-only changes, on a grid of columns by rows over the core
+set spare_grid {8 5}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_cells {
+  INVx1_ASAP7_75t_L INVx1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L
+  NOR2x1_ASAP7_75t_L AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L AO22x1_ASAP7_75t_L
+}
 
 # pins
 set pin_layer_horizontal M4
@@ -83,7 +92,7 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # placement
-set place_density 0.60
+set place_density 0.70
 
 # repair
 set slew_margin 10
@@ -127,6 +136,9 @@ set macro_clock_prefix macro_clock_
 # repair after the tree and after global routing
 set hold_margin 8
 set setup_margin 0
+# Power recovery at global route gives back the setup slack above this margin, by smaller cells
+# and slower thresholds. The ECO's own margin then stands between it and sign-off.
+set power_recovery_margin 20
 set hold_repair_options {}
 
 # global and detailed routing
@@ -139,6 +151,10 @@ set antenna_margin 10
 set eco_rounds 2
 set eco_setup_margin 10
 set eco_hold_margin 4
+
+# threshold recovery after the ECO: from, to, and the slack above which a path's cells change
+set vt_recovery_steps {SL L 40 SL L 20 L R 60}
+set vt_recovery_margin 10
 
 # fill and hand-off views
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -11,12 +11,21 @@ from collections import defaultdict
 
 def read_settings(path):
     settings = {}
-    for line in open(path):
+    lines = iter(open(path))
+    for line in lines:
         match = re.match(r'set (\w+) (.*)$', line.strip())
         if not match:
             continue
         value = match.group(2).strip()
-        if value.startswith('{') and value.endswith('}'):
+        # a list over several lines
+        if value == '{':
+            words = []
+            for line in lines:
+                if line.strip() == '}':
+                    break
+                words.extend(line.split())
+            value = ' '.join(words)
+        elif value.startswith('{') and value.endswith('}'):
             value = value[1:-1]
         settings[match.group(1)] = value
     return settings
@@ -413,9 +422,54 @@ def check_scan(check, settings, placed, masters):
     check.expect(reached == flops, f'scan enable reaches {len(reached)} of {len(flops)} flops through its tree')
 
 
+def check_spares(check, settings, placed, core):
+    columns, rows = (int(n) for n in settings['spare_grid'].split())
+    cells = settings['spare_cells'].split()
+    components = placed['components']
+    groups = defaultdict(dict)
+    for name, component in components.items():
+        match = re.match(r'spare_(\d+)_(\d+|tie)$', name)
+        if match:
+            groups[int(match.group(1))][match.group(2)] = component
+    check.expect(len(groups) == columns * rows, f'{len(groups)} spare groups, {columns * rows} planned')
+    whole = 0
+    inside = 0
+    for group, members in groups.items():
+        masters = [members[str(index)]['master'] if str(index) in members else None for index in range(len(cells))]
+        if masters == cells and members.get('tie', {}).get('master') == settings['spare_tie']:
+            whole += 1
+        if all(m['at'] and core[0] <= m['at'][0] < core[2] and core[1] <= m['at'][1] < core[3] for m in members.values()):
+            inside += 1
+    check.expect(whole == len(groups), f'{whole} of {len(groups)} spare groups hold their {len(cells)} cells and tie cell')
+    check.expect(inside == len(groups), f'{inside} of {len(groups)} spare groups placed inside the core')
+
+    # each spare input on its group's tie net, and no spare output in use
+    tied = 0
+    loaded = 0
+    for net, connections in placed['nets'].items():
+        spare = [(inst, pin) for inst, pin in connections if re.match(r'spare_\d+_\d+$', inst)]
+        if not spare:
+            continue
+        ties = {inst for inst, pin in connections if re.match(r'spare_\d+_tie$', inst)}
+        groups_on_net = {inst.split('_')[1] for inst, pin in spare}
+        if len(ties) == 1 and groups_on_net == {next(iter(ties)).split('_')[1]}:
+            tied += len(spare)
+        else:
+            loaded += len(spare)
+    expected = sum(1 for group in groups.values() for key in group if key != 'tie')
+    check.expect(loaded == 0, f'{loaded} spare pins on nets other than their own tie net')
+    check.expect(tied >= expected, f'{tied} spare inputs on their group\'s tie net, {expected} spare cells')
+    spread = {(int((g['tie']['at'][0] - core[0]) / (core[2] - core[0]) * columns),
+               int((g['tie']['at'][1] - core[1]) / (core[3] - core[1]) * rows))
+              for g in groups.values() if 'tie' in g and g['tie']['at']}
+    check.expect(len(spread) >= 0.75 * columns * rows, f'spare groups in {len(spread)} distinct grid cells')
+
+
 def break_def(source, target):
-    print(f'writing {target} with a turned macro, a north pin, an M7 strap on a reserved bundle and a wider outline')
+    print(f'writing {target} with a turned macro, a north pin, an M7 strap on a reserved bundle, a wider outline '
+          'and a spare cell of the wrong kind')
     text = open(source).read()
+    text = re.sub(r'(- spare_00_3 )\S+', r'\1INVx1_ASAP7_75t_L', text, count=1)
     text = re.sub(r'(u_macro fakeram7_256x256 \+ FIXED \( \d+ \d+ \) )(N|FN)', r'\1S', text, count=1)
     pin = re.search(r'- (ahb_hwdata\[0\]) .*?\+ PLACED \( (\d+) (\d+) \) N', text, re.S)
     die_top = re.search(r'DIEAREA \( \S+ \S+ \) \( \S+ (\d+) \)', text).group(1)
@@ -451,6 +505,7 @@ def main():
     check_pins(check, placed)
     check_layers(check, settings, placed, read_widths(os.path.join(lef, 'asap7_tech_1x_201209.lef')))
     check_scan(check, settings, placed, masters)
+    check_spares(check, settings, placed, core)
     print(f'{check.failures} failures' if check.failures else 'floorplan and scan targets met')
     return 1 if check.failures else 0
 

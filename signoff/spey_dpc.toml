@@ -61,3 +61,16 @@ workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 macro_mw.fakeram7_256x256 = 6.0
+
+# Release 2.0 power goal: at most 56.8 mW of standard cells at full load by the project's power
+# check, 10% below release 1.1. Sign-off read release 1.1's standard cells 1.2% lower than that check
+# (62.34 against 63.09 mW) and adds 119.36 mW for the twelve SRAMs, so the goals are 56.1 mW and
+# 175.5 mW.
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max = 56.1
+
+[[goal]]
+figure = "power_mw"
+max = 175.5
