@@ -20,7 +20,7 @@ LAYOUT_COMMON := flow/settings.tcl $(LAYOUT_HOOKS) $(LAYOUT_SDC) constraints/spe
 LAYOUT_PLACE := flow/place.tcl $(LAYOUT_COMMON)
 
 floorplan_inputs := $(LAYOUT_NETLIST) flow/floorplan.tcl flow/scan_replace.tcl flow/macros.tcl $(LAYOUT_COMMON)
-pins_inputs := $(LAYOUT_DIR)/floorplan.odb flow/pins.tcl $(LAYOUT_COMMON)
+pins_inputs := $(LAYOUT_DIR)/floorplan.odb flow/pins.tcl doc/pins.rst $(LAYOUT_COMMON)
 pdn_inputs := $(LAYOUT_DIR)/pins.odb flow/pdn.tcl $(LAYOUT_COMMON)
 prelim_inputs := $(LAYOUT_DIR)/pdn.odb $(LAYOUT_PLACE)
 scan_inputs := $(LAYOUT_DIR)/prelim.odb flow/scan_stitch.tcl $(LAYOUT_PLACE)

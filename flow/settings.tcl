@@ -69,6 +69,10 @@ set spare_cells {
 }
 
 # pins
+# The committed pin table fixes every signal pin from release 2.0 on. A pin's shape is length by
+# width on the horizontal layer, turned on the vertical one.
+set pin_table doc/pins.rst
+set pin_shape {0.084 0.024}
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_corner_keepout 5.0

@@ -261,3 +261,8 @@ view-diff:
 	python3 scripts/compare_views.py --old $(VIEW_BASE) --new $(HANDOFF_DIR) --liberty $(HANDOFF_LIBS) \
 	  > $(HANDOFF_WORK)/view_differences.txt || { cat $(HANDOFF_WORK)/view_differences.txt; exit 1; }
 	@cat $(HANDOFF_WORK)/view_differences.txt
+	@cmp <(tail -n +2 $(HANDOFF_DIR)/spey_dpc_pins.rst) <(tail -n +2 doc/pins.rst) \
+	  || { echo "view-diff: FAIL, the pin table differs from doc/pins.rst"; exit 1; }
+	@cmp <(tail -n +2 $(HANDOFF_DIR)/spey_dpc_pins.rst) <(tail -n +2 $(VIEW_BASE)/spey_dpc_pins.rst) \
+	  || { echo "view-diff: FAIL, the pin table differs from $(VIEW_BASE)"; exit 1; }
+	@echo "view-diff: the pin table, its source line aside, equals doc/pins.rst and that of $(VIEW_BASE)"
