@@ -41,6 +41,38 @@ proc cells_under {slack} {
   return $cells
 }
 
+# the pins over the slew limit, and the cells that drive them
+proc slew_drivers {} {
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set drivers {}
+  foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      continue
+    }
+    if {[get_property $pin direction] eq "output"} {
+      set first [list [$pin instance]]
+    } else {
+      set first [lmap driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        $driver instance
+      }]
+    }
+    # The driver's own input edges count too, so the cells one level back are taken as well.
+    foreach inst $first {
+      lappend drivers [get_full_name $inst]
+      foreach input [get_pins -quiet -of_objects $inst -filter "direction == input"] {
+        foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction == output"] {
+          lappend drivers [get_full_name [$driver instance]]
+        }
+      }
+    }
+  }
+  lsort -unique $drivers
+}
+
+# Slower cells drive slower edges, so the recovery keeps the repair's slew margin under the kit's
+# 320 ps limit.
+set_max_transition [expr {320.0 * (1.0 - $slew_margin / 100.0)}] [current_design]
 set vt_recovery_scene [lindex $timing_scenes 0]_slow
 set_mode [lindex $timing_scenes 0]
 set swapped 0
@@ -56,6 +88,10 @@ foreach {from to step} $vt_recovery_steps {
     }
     set stem [lindex $flavour 0]
     if {[regexp $register_pattern [get_property $inst ref_name]] || [string match ICG* [get_property $inst ref_name]]} {
+      continue
+    }
+    # Buffers and inverters were sized for their slew by the repair, and keep their flavour.
+    if {[regexp $buffer_pattern [get_property $inst ref_name]]} {
       continue
     }
     if {[[[ord::get_db_block] findInst [get_full_name $inst]] isDoNotTouch]} {
@@ -87,6 +123,21 @@ foreach {from to step} $vt_recovery_steps {
       set name [get_full_name $inst]
       if {[dict exists $changed $name]} {
         replace_cell $inst [get_lib_cells [dict get $changed $name]$from]
+        dict unset changed $name
+        incr back
+        set found 1
+      }
+    }
+    if {!$found} {
+      break
+    }
+  }
+  # put back the changed cells that drive a slew over the limit
+  while 1 {
+    set found 0
+    foreach name [slew_drivers] {
+      if {[dict exists $changed $name]} {
+        replace_cell [get_cells $name] [get_lib_cells [dict get $changed $name]$from]
         dict unset changed $name
         incr back
         set found 1
