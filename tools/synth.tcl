@@ -54,7 +54,9 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Gate register groups by their load enables
-set_clock_gating
+# The west port slice loads in every cycle of a stream, and behind a shared gate its registers came
+# 31 ps after the clock's mean arrival, over the port budgets' 30 ps, so it stays on the tree.
+set_clock_gating -except {u_ingress/u_port/*}
 
 # Group cells by unit, optimised across the borders
 set_keep_hierarchy -all -across -min_size 200
