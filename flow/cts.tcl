@@ -28,11 +28,12 @@ foreach bterm [$block getBTerms] {
   if {[lsearch -glob $constant_ports $name] >= 0 || ![llength [$net getITerms]]} {
     continue
   }
+  # A repair buffer already there can be removed later, and logic can then reach the port, so
+  # every port gets a kept buffer of its own unless one is its only load.
   set bare 0
-  foreach iterm [$net getITerms] {
-    if {![regexp $buffer_pattern [[[$iterm getInst] getMaster] getName]]} {
-      set bare 1
-    }
+  set loads [$net getITerms]
+  if {[llength $loads] != 1 || ![[[lindex $loads 0] getInst] isDoNotTouch]} {
+    set bare 1
   }
   if {$bare} {
     lassign [$bterm getFirstPinLocation] found x y
@@ -42,6 +43,7 @@ foreach bterm [$block getBTerms] {
     set_dont_touch $buffer
     incr port_nets
   }
+  [$bterm getNet] setDoNotTouch 1
 }
 detailed_placement
 puts "port buffers: $port_nets ports"
