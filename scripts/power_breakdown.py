@@ -20,7 +20,11 @@ CLASSES = [
     ('hold', 'Hold buffers'),
     ('repair', 'Timing repair buffers'),
     ('combinational', 'Other combinational cells'),
+    ('spare', 'Spare cells and their ties (leakage)'),
 ]
+
+
+SPARE = re.compile(r'spare_\d+_(\d+|tie)$')
 
 
 def fail(message):
@@ -204,7 +208,7 @@ def main():
         if key[0] and key[0] not in inst:
             fail(f'pin {key[0]}/{key[1]} is in the layout data but its instance has no power')
     for name, data in inst.items():
-        if name not in outputs:
+        if name not in outputs and not SPARE.match(name):
             fail(f'{name} has no output pin in the layout data')
         for pin, net in outputs[name] + inputs[name]:
             if (name, pin) not in pins:
@@ -245,6 +249,8 @@ def main():
             kind[name] = 'register'
         elif group == 'clock':
             kind[name] = 'gate' if master.startswith('ICG') else 'tree'
+        elif SPARE.match(name):
+            kind[name] = 'spare'
         elif name.startswith('hold'):
             kind[name] = 'hold'
         elif name.startswith(REPAIR_PREFIXES):
@@ -377,7 +383,7 @@ def main():
             own = data['internal'] + data['leakage']
             parts = {'clock_gates' if what == 'gate' else 'clock_tree': own, 'clock_switching': data['switching']}
             counts['clock_gates' if what == 'gate' else 'clock_tree'] += 1
-        elif what in ('hold', 'repair', 'combinational'):
+        elif what in ('hold', 'repair', 'combinational', 'spare'):
             parts = {what: data['total']}
             counts[what] += 1
         else:
@@ -474,6 +480,8 @@ def main():
         what = kind[name]
         if what in ('register', 'gate', 'macro'):
             cell_unit[name] = unit_of(name)
+        elif what == 'spare':
+            cell_unit[name] = 'spare cells'
         elif what in ('hold', 'repair', 'combinational'):
             found = unit_counts(cone.get(name) or 0)
             if found:
