@@ -25,14 +25,31 @@ proc failing_ends {} {
 }
 
 extract_for_timing
+set directory $::env(LAYOUT_DIR)
+set kept route
+
+# bring late port registers' clocks forward, and route what changed
+global_route -start_incremental
+source $flow_dir/port_skew_repair.tcl
+if {$skew_resized > 0} {
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+  save_stage eco
+  set kept eco
+  extract_for_timing
+  report_port_registers eco
+} else {
+  global_route -end_incremental
+}
+
 set failing [failing_ends]
 puts "eco: $failing failing ends on the routed design"
 
 # Repair in place and route only what changed. Each round reruns the router's early passes, so
 # rounds stop once one of them gains nothing, and the design of the last round that gained is
 # kept. Each round is written ahead of its extraction, which drops the router's patches.
-set directory $::env(LAYOUT_DIR)
-set kept route
 set round 0
 while {$failing > 0 && $round < $eco_rounds} {
   incr round
