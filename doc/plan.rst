@@ -601,6 +601,19 @@ the testbench, and they are estimates over abstract SRAMs.
 The default cell flavor is LVT. SLVT goes only where a path needs it, within
 25% of cells, and RVT may replace LVT on paths with large slack.
 
+From release 2.0, synthesis prices power by the ports' activity in the
+workload run, traced from reset to the end of the first full-load window
+(Runs, Power recovery for release 2.0). It then puts the registers of many
+enables behind fewer, larger gates, and the tree builder buffers behind
+them. Every gate's clock pin loads 2.27 fF, as much as four flops, on a net
+that toggles in every cycle, so fewer gates save more than they lose where
+their registers are busy. After the routing ECO, the layout gives back setup
+slack by thresholds: cells on no path under a slack step take the slower
+flavor of the same footprint (SLVT to LVT above 40 and 20 ps, LVT to RVT
+above 60 ps), and any changed cell on a path that falls under 10 ps goes
+back. The flavors differ only in their implant layers, so no wire moves.
+Timing repair may size a flop up to SDFHx2 only.
+
 Floorplan
 ---------
 
@@ -745,6 +758,21 @@ Pins
      -
 
 West and east pins are on M4 and south pins on M5. No signal pin uses M7.
+From release 2.0 the layout places every signal pin from the committed pin
+table (``doc/pins.rst``), so that a new base layout keeps the boundary of
+release 1.1.
+
+Spare cells
+~~~~~~~~~~~
+
+Forty spare groups stand on a grid of 8 columns by 5 rows over the core,
+moved off the macros to the nearer side. Each group has ten cells, two
+INVx1, two NAND2x1, two NOR2x1, AOI22x1, OAI22x1, XOR2x1 and AO22x1, the
+kit's nearest to a 2-input multiplexer, all LVT, and a TIELOx1 that holds
+every input low. They are created after the timing-driven global placement,
+marked so that no later step changes or removes them, and named
+``spare_NN_K`` (group NN, cell K) and ``spare_NN_tie``. They add no flop.
+The floorplan check counts the groups, their cells and their ties.
 
 M7 bundles and power grid
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,6 +1,65 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 is a new base layout on all layers that spends less power, with
+release 1.1's function in the RTL and the boundary of release 1.1. At full
+load its standard cells take 53.62 mW by the project's power check, against
+63.09 mW in release 1.1 (15.0% less), and the block estimate is
+125.6 mW with the twelve SRAMs at 6 mW each. Nothing changes at the ports:
+the decision keeps release 1.1's tie rule, and pins, pin order, pin layers
+and outline are those of release 1.1.
+
+What changed
+~~~~~~~~~~~~
+
+- The mainline RTL, model, vectors and testbench carry release 1.1's tie
+  rule, which release 1.1 had as a patch beside the frozen 1.0.1 RTL. The
+  patch, the ECO's sign-off configuration and its scripts are not in the
+  mainline. Release 1.1 is rebuilt from commit 50c4394 (README, Status).
+- Synthesis prices power by the ports of the workload run (plan, Power and
+  clock gating). It puts many more registers behind each clock gate, 447
+  gates against 1,607, and leaves the west port slice ungated.
+- The layout places every pin from the committed pin table, places at a
+  density of 0.70, orders the scan chains in windows of 10 ps, sizes flops
+  up to SDFHx2 only, and after the routing ECO moves cells with spare setup
+  slack to slower thresholds of the same footprint (plan, Power and clock
+  gating).
+- Forty spare groups of ten gates each, for later metal-only changes (plan,
+  Spare cells; integration notes, Release 2.0).
+- ``make power-breakdown`` splits the full-load power by class and by unit.
+- Sign-off has two goals of the project's own for power (``signoff/spey_dpc.toml``).
+
+Figures of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+The release run is ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+checkout of the commit that the tag v2.0 names, with an empty ``build/``.
+The figures below and in the README's table come from run signoff-10 on
+commit a0994cd (a clean checkout with an empty ``build/``), which gave
+SIGNOFF PASS with both power goals met, and every own check passed (runs,
+Power recovery for release 2.0):
+
+- Standard cells at full load 53.62 mW (63.09 mW in release 1.1), block
+  estimate 125.6 mW, idle 5.0% and partial load 29.2% of full load.
+  Sign-off's power check reads 172.3 mW (goal at most 175.5 mW).
+- Setup +4.4 ps, hold +6.2 ps (FF), +16.1 ps (SS), port-register skew 19.3 ps (sign-off) and
+  20.0 ps (SS), 15.2 ps (FF) (own check).
+- SLVT 4.2% of cells, 97.9% of flops behind a clock gate, IR drop VDD 0.80%, VSS 0.98%.
+- 95,867 placed cells, of them 440 in the spare groups.
+
+Still open
+~~~~~~~~~~
+
+- No register tells which tie rule or release a block holds, so the top
+  must know which release it integrates. Adding one needs a bench change,
+  and the bench was fixed for this release.
+- The ``ties`` run cannot show whether the decision's own valid registers
+  reset, since the reset empties its pipeline by itself.
+- The items still open in release 1.0.1, below, stand for 2.0 too.
+
 Release 1.1
 -----------
 

@@ -135,3 +135,268 @@ breakdown above, against release 1.1's 63.09 mW.
 The first four together were expected to give 2.7 to 5.9 mW, so the clock
 tree lever was held ready. An RTL change for the registers that hold while
 their gate is open was not planned: the breakdown puts under 1 mW there.
+
+Runs
+----
+
+Each run is a clean synthesis and layout at the stated commit of the
+levers, its own power check on the routed block, and the flow's timing on
+the extracted routes. Runs power-2 to power-7 ran with 7 router threads and
+power-1 with 8, so that they could go two at a time. The release layout was
+then built again with the committed 8 threads (Results).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 9 8 8 8 9 9 9
+
+   * - Run
+     - Levers
+     - Power mW
+     - Clock
+     - Reg.
+     - Comb.
+     - Setup ps
+     - Hold FF
+     - Wire mm
+   * - power-1
+     - none: release 1.1's RTL on the 1.0.1 flow
+     - 62.91
+     - 13.16
+     - 21.20
+     - 28.55
+     - +20.6
+     - +5.4
+     - 1,167
+   * - power-2
+     - synthesis priced by power, weight 1
+     - 59.65
+     - 13.57
+     - 20.84
+     - 25.23
+     - +10.9
+     - +4.7
+     - 1,159
+   * - power-3
+     - density 0.70, scan windows 10 ps, power recovery at global route
+     - 63.97
+     - 13.06
+     - 22.50
+     - 28.40
+     - +24.5
+     - +4.7
+     - 1,149
+   * - power-4
+     - power-2 and power-3
+     - 58.59
+     - 12.66
+     - 20.75
+     - 25.18
+     - +23.2
+     - +4.5
+     - 1,110
+   * - power-5
+     - power-2, flops up to SDFHx2
+     - 59.85
+     - 13.29
+     - 19.38
+     - 27.19
+     - +27.9
+     - +5.5
+     - 1,166
+   * - power-6
+     - power-4, weight 3, flops up to SDFHx2
+     - 56.22
+     - 9.03
+     - 19.64
+     - 27.54
+     - +13.3
+     - +7.6
+     - 1,060
+   * - power-7
+     - power-6, spare groups, threshold recovery after the ECO
+     - 53.75
+     - 9.03
+     - 19.62
+     - 25.10
+     - +10.0
+     - +4.7
+     - 1,059
+
+What the runs showed:
+
+- Synthesis priced by power (power-2) took 3.3 mW off the combinational
+  cells. It chose 0.5% SLVT cells against 4.4%, for 2.6% more cell area.
+  With a weight of 3 (power-6) it put many registers behind one gate and
+  let the tree builder buffer behind it: 462 clock gates against 1,618.
+  Every gate's clock pin loads 2.27 fF, four flops' worth, on a net that
+  toggles every cycle, so the clock network fell by 4.5 mW and the wire by
+  9%, with 98.4% of the flops still gated.
+- The router's power recovery (``repair_timing -recover_power``) resized no
+  cell. A trial on power-2's routed ECO database, with and without the
+  router's power pricing of the workload's ports, reported 0 cells resized
+  and left the area unchanged. What it did in power-3 was to rebuild logic
+  cones (2,537 in its log). It stays in the flow, where it cost nothing,
+  but the saving of power-4 over power-2 (1.06 mW) comes from the shorter
+  wires (-4%) of the denser placement. Scan windows of 10 ps changed little,
+  because the chains already spanned three or four windows.
+- power-3 alone was 1.06 mW above power-1: its timing repair sized 2,042
+  flops up to SDFHx4 against 1,373, so the flop bar followed. On its own
+  (power-5) the bar moved 1.5 mW from the registers into 2.0 mW of repair
+  logic, and it was kept only because power-6 and power-7, which carry it,
+  met the target.
+- Threshold recovery (``flow/vt_recovery.tcl``) was written because the
+  router's recovery did nothing. On the extracted routes after the ECO, it
+  takes the cells on no path under a slack step to the slower flavour of
+  the same footprint (the flavours differ only in their implant layers, so
+  no wire moves), times the design again and puts back the changed cells
+  of every path that fell under 10 ps. In power-7 it changed 34,768 cells
+  (SLVT to LVT above 40 and 20 ps, LVT to RVT above 60 ps) and put back
+  7,042, for 2.47 mW. The setup slack fell to the 10 ps margin, as meant.
+- The spare groups add 440 cells (400 spares and 40 tie cells), with
+  leakage only, since every input is tied.
+
+Not run: the levers one at a time on the final synthesis. The table above
+shows each one's share only where two runs differ by it alone (power-1 to
+power-2, power-2 to power-4, power-2 to power-5). power-6 to power-7 adds
+both the spares and the threshold recovery, and the spares draw leakage
+only.
+
+After power-7, sign-off of the same layout (before its slews were mended)
+found 22 output pins over the 320 ps slew limit at the slow corner, all
+buffers that the threshold recovery had slowed. The recovery now keeps
+buffers and inverters in their flavour and puts back any changed cell that
+drives, or feeds the driver of, a slew above the repair's margin (288 ps).
+The next layout, with the pins taken from the committed pin table, had 13
+port registers of the west port slice 31.3 ps after the mean clock arrival
+at the slow corner, over the 30 ps limit: synthesis had put them behind a
+gate shared with many others. Synthesis now leaves that slice ungated (it
+loads in every cycle of a stream), and the next layout had them at +21 ps.
+
+Results
+-------
+
+The release layout (run signoff-10, commit a0994cd, from a clean checkout
+with an empty ``build/``) against release 1.1's ECO layout. Power is the
+power check's and the breakdown's, the rest sign-off's unless marked. The
+scan wire is the breakdown's estimate, the clock wire capacitance the sum of
+the extracted wire capacitance of every net that a clock tree cell or gate
+drives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - 1.1 (signoff-9, ECO layout)
+     - 2.0 (signoff-10)
+   * - Clock tree cells and wires, mW
+     - 10.66
+     - 6.30
+   * - Clock gates, mW
+     - 1.60
+     - 0.57
+   * - Register clock pins, mW
+     - 12.86
+     - 12.18
+   * - Registers, mW
+     - 9.24
+     - 8.37
+   * - Scan loads, mW
+     - 0.80
+     - 0.76
+   * - Hold buffers, mW
+     - 0.34
+     - 0.53
+   * - Timing repair buffers, mW
+     - 6.84
+     - 5.86
+   * - Other combinational, mW
+     - 20.73
+     - 19.06
+   * - Spare cells (leakage), mW
+     - 0.00
+     - 0.00
+   * - Standard cells, mW
+     - 63.09
+     - 53.62
+   * - Slab slices (6), mW
+     - 15.69
+     - 10.90
+   * - Lanes (12), mW
+     - 21.28
+     - 18.49
+   * - Lane array, shared, mW
+     - 2.59
+     - 2.16
+   * - Correction, mW
+     - 5.63
+     - 5.34
+   * - Pair product, mW
+     - 4.68
+     - 4.43
+   * - Phase generator, mW
+     - 2.71
+     - 2.63
+   * - Pair sequencer, mW
+     - 2.28
+     - 2.27
+   * - Ingress, mW
+     - 2.05
+     - 2.09
+   * - Egress, mW
+     - 1.59
+     - 1.70
+   * - Correction feed, mW
+     - 1.06
+     - 0.82
+   * - Decision, mW
+     - 0.95
+     - 0.53
+   * - Rotation table, mW
+     - 0.53
+     - 0.44
+   * - Other units, top, shared tree, spares, mW
+     - 2.04
+     - 1.81
+   * - Setup, SS (sign-off)
+     - +19.0 ps
+     - +4.4 ps
+   * - Hold, FF (sign-off)
+     - +4.7 ps
+     - +6.2 ps
+   * - Hold buffers
+     - 1,536
+     - 2,289
+   * - Scan wire, nearest-pin estimate (half-perimeter)
+     - 100.3 mm (125.0 mm)
+     - 65.9 mm (88.4 mm)
+   * - Clock tree cells, clock gates
+     - 2,222, 1,607
+     - 1,891, 447
+   * - Clock wire capacitance
+     - 14.74 pF
+     - 9.80 pF
+   * - SLVT share of cells
+     - 14.0%
+     - 4.2%
+   * - Placed cells
+     - 94,679
+     - 95,867
+   * - Wire length (sign-off)
+     - 1,215,540 um
+     - 1,067,367 um
+   * - Static IR drop, worst rail (sign-off)
+     - 0.86%
+     - 0.98%
+
+The full-load standard-cell power is 53.62 mW, 15.0% below release 1.1 and
+3.2 mW under the 56.8 mW target. The clock network gave most of it (25.13
+to 19.05 mW), then the combinational and repair cells (27.57 to 24.92 mW).
+Sign-off read 52.96 mW of standard cells and 172.3 mW in all, within its
+goals of 56.1 and 175.5 mW. The setup slack at sign-off is +4.4 ps, against
+the flow's +10.0 ps on its own extraction, so the threshold recovery's
+10 ps margin leaves little in hand. The hold buffers rose from 1,536 to
+2,289, because slower cells and the denser placement moved the shift paths'
+arrivals, and they cost 0.53 mW. The IR drop rose to 0.98% (VSS) from the
+denser placement, within the 2% limit. The 40 spare groups (440 cells) draw
+0.33 uW of leakage at the typical corner.

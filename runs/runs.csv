@@ -20,3 +20,11 @@ signoff-6,669622d+,sign-off ECO (failed: gatesim power ir; ECO files not yet com
 signoff-7,e0f5a99,sign-off ECO (record),19.0,0,4.7,0,0,78739,94679,eco-1-1.rst
 signoff-8,50c4394,sign-off (release 1.1 run; frozen design),19.7,0,4.4,0,0,78739,94679,release-1-1.rst
 signoff-9,50c4394,sign-off (release 1.1 run; ECO),19.0,0,4.7,0,0,78739,94679,release-1-1.rst
+power-1,d3c44ee,layout for power (release 1.1 RTL; 62.91 mW),20.6,0,5.4,0,0,78739,92915,power-recovery.rst
+power-2,b0a3c4e+,layout for power (synthesis priced by power; 59.65 mW),10.9,0,4.7,0,0,78739,93425,power-recovery.rst
+power-3,b0a3c4e+,layout for power (density and scan windows; 63.97 mW),24.5,0,4.7,0,0,78739,93153,power-recovery.rst
+power-4,b0a3c4e+,layout for power (power-2 and power-3; 58.59 mW),23.2,0,4.5,0,0,78739,93142,power-recovery.rst
+power-5,b0a3c4e+,layout for power (power-2 and flops up to SDFHx2; 59.85 mW),27.9,0,5.5,0,0,78739,94013,power-recovery.rst
+power-6,b0a3c4e+,layout for power (weight 3 and power-4 and power-5 levers; 56.22 mW),13.3,0,7.6,0,0,78739,93995,power-recovery.rst
+power-7,7fd2fec,layout for power (power-6 and spares and threshold recovery; 53.75 mW),10.0,0,4.7,0,0,78739,94744,power-recovery.rst
+signoff-10,a0994cd,sign-off (release 2.0 layout; record),4.4,0,6.2,0,0,78739,95867,power-recovery.rst
