@@ -471,7 +471,7 @@ def break_def(source, target):
     text = open(source).read()
     text = re.sub(r'(- spare_00_3 )\S+', r'\1INVx1_ASAP7_75t_L', text, count=1)
     text = re.sub(r'(u_macro fakeram7_256x256 \+ FIXED \( \d+ \d+ \) )(N|FN)', r'\1S', text, count=1)
-    pin = re.search(r'- (ahb_hwdata\[0\]) .*?\+ PLACED \( (\d+) (\d+) \) N', text, re.S)
+    pin = re.search(r'- (ahb_hwdata\[0\]) .*?\+ (?:PLACED|FIXED) \( (\d+) (\d+) \) N', text, re.S)
     die_top = re.search(r'DIEAREA \( \S+ \S+ \) \( \S+ (\d+) \)', text).group(1)
     text = text[:pin.start(3)] + die_top + text[pin.end(3):]
     text = re.sub(r'(DIEAREA \( \S+ \S+ \) \( )(\d+)', lambda m: m.group(1) + str(int(m.group(2)) + 54), text, count=1)
