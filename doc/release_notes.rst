@@ -27,8 +27,15 @@ What changed
   up to SDFHx2 only, and after the routing ECO moves cells with spare setup
   slack to slower thresholds of the same footprint (plan, Power and clock
   gating).
+- Every switching port has a kept BUFx4 port buffer and a kept port net,
+  and the routing ECO sizes up the clock buffers ahead of port registers
+  that come more than 22 ps after their clock's mean arrival.
 - Forty spare groups of ten gates each, for later metal-only changes (plan,
   Spare cells; integration notes, Release 2.0).
+- For the top: the abstract and the pin table are release 1.1's. Every
+  cell, wire and clock buffer is new, so the timing views, SPEF and clock
+  insertion differ (integration notes, Release 2.0), and the power budget
+  falls from 135.1 to 125.6 mW.
 - ``make power-breakdown`` splits the full-load power by class and by unit.
 - Sign-off has two goals of the project's own for power (``signoff/spey_dpc.toml``).
 
@@ -36,11 +43,13 @@ Figures of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The release run is ``make signoff SIGNOFF_FLAGS=--release`` on a clean
-checkout of the commit that the tag v2.0 names, with an empty ``build/``.
-The figures below and in the README's table come from run signoff-10 on
-commit a0994cd (a clean checkout with an empty ``build/``), which gave
-SIGNOFF PASS with both power goals met, and every own check passed (runs,
-Power recovery for release 2.0):
+checkout of commit 30b8fe9, which the tag v2.0 names, with an empty
+``build/``. It rebuilt the layout of run signoff-10 (commit a0994cd) byte
+for byte (final.def 743716ae..., final.gds cad9a52e...), gave SIGNOFF PASS
+with the release bars and both power goals met (signoff-11, 29 checks, the
+same figures as signoff-10), and every own check passed (runs, Power
+recovery for release 2.0). The figures below and in the README's table are
+that layout's:
 
 - Standard cells at full load 53.62 mW (63.09 mW in release 1.1), block
   estimate 125.6 mW, idle 5.0% and partial load 29.2% of full load.
@@ -49,6 +58,11 @@ Power recovery for release 2.0):
   20.0 ps (SS), 15.2 ps (FF) (own check).
 - SLVT 4.2% of cells, 97.9% of flops behind a clock gate, IR drop VDD 0.80%, VSS 0.98%.
 - 95,867 placed cells, of them 440 in the spare groups.
+- ``make handoff`` wrote its 24 files and passed its views check, and
+  ``make handoff-bad`` failed that check on each planted fault (both run on
+  the signoff-10 layout, which the release run rebuilt byte for byte).
+  ``make view-diff`` against release 1.1's hand-off found no difference in
+  the abstract and the pin table (integration notes, Release 2.0).
 
 Still open
 ~~~~~~~~~~

@@ -400,3 +400,41 @@ the flow's +10.0 ps on its own extraction, so the threshold recovery's
 arrivals, and they cost 0.53 mW. The IR drop rose to 0.98% (VSS) from the
 denser placement, within the 2% limit. The 40 spare groups (440 cells) draw
 0.33 uW of leakage at the typical corner.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran on a clean checkout of commit
+30b8fe9 (tag v2.0) with an empty ``build/`` and 8 router threads, from
+20:31 UTC. It rebuilt the signoff-10 layout byte for byte (final.def
+743716ae..., final.gds cad9a52e...), and its sign-off (signoff-11) ended::
+
+  PASS  goals        6 of 6 items passed, 0 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS spey_dpc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal signoff-10's, all but the simulation time. The run took 82 minutes and ended with exit status 0.
+Every own check passed on the release layout::
+
+  check_slvt: PASS, SLVT 4.2% of 95867 cells (limit 25%)
+  check_gating: PASS, 97.9% of 25246 flops behind a clock gate (limit 90%)
+  check_port_skew: PASS, every port register within 30 ps of its clock's mean arrival at the slow corner
+  check_port_skew: PASS, every port register within 30 ps of its clock's mean arrival at the fast corner
+  handoff_power: PASS, idle and partial-load standard-cell power within their limits (estimates)
+  RESET CHECK PASS
+  scan_shift: PASS, a 16-chain pattern emerged intact
+
+and the power check read the same 53.621 mW at full load.
+
+``make handoff`` (24 files, views check passed) and ``make handoff-bad``
+(every planted fault failed the check) ran on the signoff-10 layout in its
+own checkout, since the release run rebuilt it byte for byte. ``make
+view-diff VIEW_BASE=DIR``, against release 1.1's hand-off from commit
+50c4394, gave::
+
+  compare_views: abstract spey_dpc.lef: 297 pins, 0 differences (pin order aside)
+  compare_views: spey_dpc_func_slow.lib: 1694 tables, 1687 differ by more than 0.5 ps, largest 562.63 ps at m_axis_tuser[31] from clk_dsp (rising_edge, rise_transition); pin loads differ by at most 19.6058 fF
+  view-diff: the pin table, its source line aside, equals doc/pins.rst and that of DIR
+
+The Liberty differences come from the new port buffers and the new layout
+(integration notes, Release 2.0).

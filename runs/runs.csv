@@ -28,3 +28,4 @@ power-5,b0a3c4e+,layout for power (power-2 and flops up to SDFHx2; 59.85 mW),27.
 power-6,b0a3c4e+,layout for power (weight 3 and power-4 and power-5 levers; 56.22 mW),13.3,0,7.6,0,0,78739,93995,power-recovery.rst
 power-7,7fd2fec,layout for power (power-6 and spares and threshold recovery; 53.75 mW),10.0,0,4.7,0,0,78739,94744,power-recovery.rst
 signoff-10,a0994cd,sign-off (release 2.0 layout; record),4.4,0,6.2,0,0,78739,95867,power-recovery.rst
+signoff-11,30b8fe9,sign-off (release 2.0 run),4.4,0,6.2,0,0,78739,95867,power-recovery.rst
