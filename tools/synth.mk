@@ -1,7 +1,8 @@
 # synthesis
 
 SYNTH_DIR = build/synth
-SYNTH_SDC = constraints/spey_dpc_func.sdc
+# the 1.6 GHz grade's constraints, which read the specification's
+SYNTH_SDC = constraints/spey_dpc_1600_func.sdc
 ifeq ($(origin SYNTH_FILES),undefined)
 SYNTH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 endif
@@ -31,8 +32,9 @@ $(SYNTH_DIR)/spey_dpc.v $(SYNTH_DIR)/spey_dpc.sdc &: $(SYNTH_DIR)/inputs.sha256
 	    || { tail -n 30 $(SYNTH_DIR)/synth.log; rm -f $(SYNTH_DIR)/spey_dpc.v; exit 1; }
 	@grep -h 'FLOW-040\|PROOF-001' $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/reports/summary.txt
-	{ echo "# $(SYNTH_SDC) with the shared constraints inlined"; \
-	  sed -e '/source .*spey_dpc_common.sdc/{r constraints/spey_dpc_common.sdc' -e 'd}' $(SYNTH_SDC); } \
+	{ echo "# $(SYNTH_SDC) with the files it reads inlined"; \
+	  sed -e '/source .*spey_dpc_func.sdc/{r constraints/spey_dpc_func.sdc' -e 'd}' $(SYNTH_SDC) \
+	    | sed -e '/source .*spey_dpc_common.sdc/{r constraints/spey_dpc_common.sdc' -e 'd}'; } \
 	    > $(SYNTH_DIR)/spey_dpc.sdc
 
 # The activity that synthesis prices power by: the ports of the RTL in the workload run, traced from

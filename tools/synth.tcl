@@ -56,7 +56,9 @@ set_design_rules -same_polarity
 # Gate register groups by their load enables
 # The west port slice loads in every cycle of a stream, and behind a shared gate its registers came
 # 31 ps after the clock's mean arrival, over the port budgets' 30 ps, so it stays on the tree.
-set_clock_gating -except {u_ingress/u_port/*}
+# The east port register follows m_axis_tready, so a gate on it would put the port on a clock gate's
+# enable, whose clock comes early from the root of its branch: it stays on the tree too.
+set_clock_gating -except {u_ingress/u_port/* u_egress/u_port/*}
 
 # Group cells by unit, optimised across the borders
 set_keep_hierarchy -all -across -min_size 200
@@ -70,6 +72,11 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # Count port budgets from the clock edge at the registers, as sign-off counts them from the mean
 # arrival of the built tree. A zero latency keeps the estimated tree off the port paths.
 set_clock_latency 0 [all_clocks]
+
+# The east port's ready selects the next value of some hundred port-register inputs. Layout adds the
+# port's kept buffer and the tree's derate spread, which this estimate does not see, so the ready is
+# taken 60 ps later than its budget here, to keep it last in the logic that it meets.
+set_input_delay -max 415 -clock clk_dsp [get_ports m_axis_tready]
 
 # Price power by the ports of the workload run, from reset through the first full-load window, so
 # that clock gates and sizes follow what moves there
