@@ -11,6 +11,7 @@
     "rtl/dpc_decide.sv",
     "rtl/dpc_decision_queue.sv",
     "rtl/dpc_delay.sv",
+    "rtl/dpc_egress_port.sv",
     "rtl/dpc_egress.sv",
     "rtl/dpc_gate_hold.sv",
     "rtl/dpc_register_slice.sv",
@@ -22,6 +23,7 @@
     "rtl/dpc_phase_gen.sv",
     "rtl/dpc_prefix_add.sv",
     "rtl/dpc_reset_sync.sv",
+    "rtl/dpc_reset_copy.sv",
     "rtl/dpc_rotation_table.sv",
     "rtl/dpc_run_ctrl.sv",
     "rtl/dpc_slab_ctrl.sv",

@@ -4,6 +4,7 @@ Design review
 Each row is a fault shown by working a concrete case through the plan, with the fix the plan now carries and the run that covers it.
 R1 to R11 come from the first reading of the requirements and the plan, S1 to S4 from a second reading of the fixed plan, R12 from a layout run, and C1 to C6 from the closure of the first signed-off layout.
 E1 to E4 come from the review of the release 1.1 change (decision ties to the fold nearest zero), which worked tie, reset and drain cases through the specification, the patch and the ECO plan and showed no fault: E1 lists the cases it worked, and E2 to E4 are weaknesses that it found without a failing case.
+G1 to G6 come from the review of the release 3.0 changes for the 1.6 GHz grade (the east port register with a skid entry, and the clock gates' own copies of the reset and the flush). G1 and G2 are faults shown with a failing case, G3 to G5 weaknesses without one, and G6 lists the cases worked without a fault.
 
 .. list-table::
    :header-rows: 1
@@ -251,3 +252,80 @@ E1 to E4 come from the review of the release 1.1 change (decision ties to the fo
        specified. The release notes and the integration notes give the
        rule of each release, and the top must know which it integrates.
      - release notes, 1.1
+   * - G1
+     - CELLS_OUT is read back to back over the register port while cells
+       leave with the sink ready 70% of cycles (three slabs, about 5,100
+       reads a seed), with release 2.0's RTL beside the change in the
+       four-state simulator. The stream ports never differ, but 47, 32 and
+       32 reads in three seeds return one cell fewer, because the cell
+       counter now steps one ``clk_dsp`` cycle after the handshake of the
+       last beat. The oldest copy seen grows from 4.87 to 5.19 ``clk_fab``
+       cycles, within the 16 that Interface allows.
+     - low
+     - None in the RTL, because the registered handshake is what keeps
+       ``m_axis_tready`` off the counter's load enables. Interface
+       (Registers) and the plan now say that a cell is counted in the cycle
+       after the handshake of its last beat.
+     - None of the bench runs, whose counter check reads after the stream
+       has stopped. The counter mirror's unit bench measures the age bound.
+   * - G2
+     - The counter mirror's unit bench no longer builds: the data path's
+       reset synchronizer had a new output for the gates' copy, and the
+       bench's lint build stops on the unconnected pin. ``make unit`` and
+       with it continuous integration fail.
+     - medium
+     - The synchronizer keeps its ports. The gates' copy is a module of its
+       own (``dpc_reset_copy``), cleared by ``rst_dsp_n`` and loaded from
+       the synchronized reset.
+     - unit
+   * - G3
+     - No failing case. Two terms that the change added to the egress gate's
+       enable never decide it: the registered cell pulse is high only with
+       the credit return, and the skid flag is high without a presented beat
+       only while a drain holds a first beat, when nothing in the egress
+       changes until the flush or a reset opens the gate. Sign-off mutants
+       of either would survive.
+     - low
+     - Both terms are taken out, so the enable is release 2.0's.
+     - egress comparison bench (the new egress on a gated clock against the
+       free-running one)
+   * - G4
+     - No failing case. The unit gates stay open one cycle longer after a
+       data path reset, and the decision gate's formal check still built
+       its enable from the reset and the flush themselves.
+     - low
+     - The plan states the extra cycle and the gates' copies, and the formal
+       check takes its enable from a copy of the reset released one edge
+       later.
+     - rst_dsp with the internal checks, decision gate proof
+   * - G5
+     - No failing case. The plan's egress text and gating table, its count
+       of asynchronously cleared flops, Interface's CELLS_OUT and the
+       integration notes' worst setup path described release 2.0.
+     - low
+     - All four are brought up to date for release 3.0.
+     - plan, Interface, integration notes
+   * - G6
+     - No fault was shown at the ports, apart from G1. Worked with release
+       2.0's RTL beside the change in the four-state simulator: the bench's
+       twelve runs at three seeds at 709 and 625 ps (no port difference in
+       any cycle); the egress alone, each copy behind its own clock gate,
+       for 30 runs of 300,000 cycles with the sink free, stalled, toggling
+       and random, correction latencies of 1 to 12 cycles, drains, flushes
+       and data path resets (no difference in any output, ``output_open`` or
+       ``output_parity``, the cell count equal one cycle later); the whole
+       block for six runs of 600,000 cycles with ``rst_dsp_n`` pulses of 1 ps
+       to 12 ns at random phases, disables, ``scan_mode`` phases and
+       register reads. These include a full skid entry against a stalled
+       sink, a first beat held in the skid entry when a drain starts, and
+       flushes and resets with the skid entry full. The description taken
+       when a beat leaves the buffer cannot be rewritten first, since a
+       rewrite of its parity needs the whole next cell issued while at most
+       10 beats lie between issue and handshake. The port register's logic
+       was afterwards written as a choice by ``m_axis_tready`` between two
+       values formed from registers, and the egress comparison bench and the
+       bench passed on that form too.
+     - none
+     - None needed.
+     - bench in both simulators, egress comparison bench (``tb/unit``),
+       four-state reset check

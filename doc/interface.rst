@@ -26,7 +26,8 @@ Ports
      - in
      - 1
      -
-     - Data path clock, 1.41 GHz (709 ps).
+     - Data path clock, 1.41 GHz (709 ps), or 1.6 GHz (625 ps) in the
+       1.6 GHz speed grade. Both run the same layout.
    * - ``clk_fab``
      - in
      - 1
@@ -278,7 +279,8 @@ CTRL.ENABLE is 0 and STATUS.IDLE is 1.
      - CELLS_OUT
      - RO
      - 0
-     - Cells sent, counted at the handshake of each last beat.
+     - Cells sent, counted in the ``clk_dsp`` cycle after the handshake of
+       each last beat.
    * - 0x014
      - SLABS_IN
      - RO

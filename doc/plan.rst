@@ -6,7 +6,9 @@ It buffers one range bin of Doppler FFT output at a time, finds for each
 Doppler cell which of twelve velocity folds best explains the phase seen
 across the twelve transmit slots, and sends the cell out again with the phase
 of that fold removed. The block is hardened as a single level, ``spey_dpc``,
-in ASAP7 at 1.41 GHz, with twelve 256x256 SRAM macros inside it. What you see
+in ASAP7 at 1.41 GHz, with twelve 256x256 SRAM macros inside it. From
+release 3.0 the same layout also runs at 1.6 GHz, a faster speed grade of the
+processor. What you see
 at the ports and in the registers is specified in Interface. The reference
 model in ``model/`` defines the results, and this plan says how the block
 produces them.
@@ -377,10 +379,17 @@ written until the next rotation start.
 The correction reads the 24 rows of the cell in channel order and rotates
 both samples of each beat by the entry of its slot (row r belongs to slot
 r div 2, and both samples of a beat share a slot). Two rotators round and
-saturate to 16 bits. The egress drives all outputs from registers, and
-``m_axis_tready`` goes only into the skid buffer's load decode. The decode
-selects between values formed from registers (buffer count, read pointer,
-output register, cell counter) and feeds no adder. ``m_axis_tuser`` carries the
+saturate to 16 bits. The egress drives all outputs from its port register.
+Behind it a skid entry takes each beat popped from the beat buffer, and the
+pop is decided by registers alone (buffer count, beat position, skid flag).
+``m_axis_tready`` then only chooses between two next values of the port
+register, both formed from registers, and steps the skid flag, the cell-open
+flag, the credit return and a registered cell pulse. The cell counter counts
+that pulse, one cycle after the handshake of the cell's last beat, so the
+ready reaches no adder, pointer or clock gate. The beats at the port are
+those of release 2.0 in every cycle: a beat in the skid entry is presented
+exactly when release 2.0 would have loaded it from the buffer, and a first
+beat that waits there when a drain starts is never presented. ``m_axis_tuser`` carries the
 fold and metric on beat 95 and the start mark on beat 0 of cell 0
 (Interface, Egress stream).
 
@@ -438,7 +447,7 @@ Clocks, resets and crossings
      - Uncertainty
      - Drives
    * - ``clk_dsp``
-     - 709 ps (1.41 GHz)
+     - 709 ps (1.41 GHz), 625 ps (1.6 GHz grade)
      - setup 21 ps, hold 8 ps
      - The data path, both SRAM banks, the counters.
    * - ``clk_fab``
@@ -499,12 +508,18 @@ against 4 ns). A round trip takes about six ``clk_fab`` cycles, within the
 
 Each flop has a synchronous reset or none, because the ASAP7 scan flops
 have no reset pin. The only exceptions are the four flops of the two
-``dpc_reset_sync`` instances, which clear asynchronously and are not scanned.
+``dpc_reset_sync`` instances and the clock gates' copy of the data path reset
+(``dpc_reset_copy``), which clear asynchronously and are not scanned. The
+copy, and a copy of the run control's flush, open the clock gates, so that
+the gates' enables do not wait on the reset tree of the whole data path. The
+copy releases one edge after the data path reset, so the gates stay open one
+cycle longer after a reset.
 Inside each domain the active-high reset is ``~reset_n & ~scan_mode``.
 ``rst_fab_n`` is synchronous to ``clk_fab`` and is used directly. Only control
 and valid flops take a reset. All paths between the clocks, and from
-``rst_dsp_n``, are bounded to one ``clk_dsp`` period (709 ps) as data path
-only, with the reason written beside the constraint.
+``rst_dsp_n``, are bounded to one ``clk_dsp`` period (709 ps, or 625 ps in
+the 1.6 GHz grade) as data path only, with the reason written beside the
+constraint.
 
 Test mode
 ~~~~~~~~~
@@ -542,7 +557,9 @@ outside the units bring the share to about 98% (estimate).
 Each unit gate opens in every cycle in which its unit has work, and the three
 arithmetic units keep it open for a fixed number of cycles after the last such
 cycle, while their pipelines empty. The data path reset and the end of a drain
-open every unit gate as well.
+open every unit gate as well, through the gates' own copies of the reset and
+the flush, and the reset's copy keeps them open one cycle after the reset
+ends.
 
 .. list-table::
    :header-rows: 1
@@ -552,8 +569,9 @@ open every unit gate as well.
      - Open in a cycle with
      - Held open after the last
    * - Slice k
-     - a cell load or correction row capture in slice k, a beat select of
-       slice k, or an operand index or select in flight
+     - a cell load or correction row capture in slice k, a valid correction
+       row of slice k selected for its beats, or an operand index or select
+       in flight
      - 0 cycles
    * - Pair path
      - a cell in the pair sequencer
@@ -567,7 +585,9 @@ open every unit gate as well.
      - 9 cycles
    * - Egress
      - a corrected beat, a cell description, beats in the buffer or on the
-       output, or a credit being returned
+       port, or a credit being returned (a beat in the skid entry always has
+       one on the port, and the registered cell pulse always comes with a
+       credit)
      - 0 cycles
 
 The decision and the correction pipelines clear their last valid bit on the
@@ -599,7 +619,10 @@ The three power figures come from the workload, idle and quarter runs of
 the testbench, and they are estimates over abstract SRAMs.
 
 The default cell flavor is LVT. SLVT goes only where a path needs it, within
-25% of cells, and RVT may replace LVT on paths with large slack.
+25% of cells, and RVT may replace LVT on paths with large slack. From release
+3.0 the layout is closed at the 1.6 GHz grade's 625 ps, so the 1.41 GHz
+product runs on cells sized for the faster clock. Release 2.0 stays the
+lower-power choice for a product that needs only 1.41 GHz.
 
 From release 2.0, synthesis prices power by the ports' activity in the
 workload run, traced from reset to the end of the first full-load window

@@ -22,8 +22,9 @@ module dpc_correct_seq
   output logic                         fetch_bank,
   output logic                         fetch_release,
 
-  // beat issue
+  // beat issue, and the slice whose valid row waits for its beats
   output logic [SLICES-1:0]            beat_select,
+  output logic [SLICES-1:0]            row_selected,
   output logic [1:0]                   beat_index,
   output logic                         issue_valid,
   output logic [2:0]                   issue_slice,
@@ -137,7 +138,13 @@ module dpc_correct_seq
   logic              issue_first;
   logic              issue_last;
 
-  assign issue_valid = (|(row_valid & drain_select)) & (credits != '0) & (running | keep);
+  // The selected row's valid flag and the credit count's test are kept in registers of their own,
+  // loaded from the next values of their sources, so the issue that opens the clock gates is a
+  // short function of flops.
+  logic row_ready;
+  logic credits_left;
+
+  assign issue_valid = row_ready & credits_left & (running | keep);
   assign row_done = issue_valid & (drain_beat == 2'd3);
   assign issue_first = (drain_beat == 2'd0) & drain_select[0] & (drain_group == 2'd0);
   assign issue_last = row_done & drain_select[SLICES-1] & (drain_group == 2'(ROWS_PER_SLICE - 1));
@@ -146,9 +153,14 @@ module dpc_correct_seq
   assign issue_slot = 4'(3 * drain_group) + 4'(drain_slice[2:1]);
   assign beat_index = drain_beat;
   assign beat_select = {SLICES{issue_valid}} & drain_select;
+  assign row_selected = row_valid & drain_select;
+
+  logic [SLICES-1:0] row_valid_next;
+  logic [SLICES-1:0] drain_select_next;
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : row_state
     assign row_requested[slice] = fetch_valid & (fetch_slice == 3'(slice));
+    assign row_valid_next[slice] = row_fetched[slice] | (row_valid[slice] & ~(row_done & drain_select[slice]));
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -156,12 +168,18 @@ module dpc_correct_seq
         row_valid[slice] <= 1'b0;
       end else begin
         row_fetched[slice] <= row_requested[slice];
-        if (row_fetched[slice]) begin
-          row_valid[slice] <= 1'b1;
-        end else if (row_done && drain_select[slice]) begin
-          row_valid[slice] <= 1'b0;
-        end
+        row_valid[slice] <= row_valid_next[slice];
       end
+    end
+  end
+
+  assign drain_select_next = row_done ? {drain_select[SLICES-2:0], drain_select[SLICES-1]} : drain_select;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      row_ready <= 1'b0;
+    end else begin
+      row_ready <= |(row_valid_next & drain_select_next);
     end
   end
 
@@ -207,14 +225,19 @@ module dpc_correct_seq
   // count egress credits and beats in the correction pipeline
   logic [4:0] in_pipeline;
   logic       issued;
+  logic [4:0] credits_next;
+
+  assign credits_next = credits - 5'(issue_valid) + 5'(credit_return);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       credits <= CREDITS;
+      credits_left <= 1'b1;
       issued <= 1'b0;
       in_pipeline <= '0;
     end else begin
-      credits <= credits - 5'(issue_valid) + 5'(credit_return);
+      credits <= credits_next;
+      credits_left <= credits_next != '0;
       issued <= issue_valid;
       in_pipeline <= in_pipeline + 5'(issued) - 5'(result_valid);
     end

@@ -80,22 +80,21 @@ module dpc_egress
   assign head_first = head_beat == '0;
   assign head_last = head_beat == 7'(BEATS - 1);
 
-  // output load
-  // Once draining, no first beat is presented, so only a cell already on the output finishes.
-  logic load;
+  // pop into the port stage
+  // The pop looks only at registers: the buffer count, the beat's place and the skid entry's flag.
+  // Once draining, no first beat is popped, so only a cell already on its way out finishes.
+  logic pop;
+  logic pop_ready;
   logic taken;
 
-  assign taken = m_axis_tvalid & m_axis_tready;
-  assign load = (count != '0) & (~m_axis_tvalid | m_axis_tready) & ~(draining & head_first);
+  assign pop = (count != '0) & pop_ready & ~(draining & head_first);
 
   // buffer count
-  // Both outcomes are formed from registers, and the load, which carries m_axis_tready, only
-  // selects between them, so the port input reaches no adder.
   logic [COUNT_WIDTH-1:0] count_kept;
-  logic [COUNT_WIDTH-1:0] count_loaded;
+  logic [COUNT_WIDTH-1:0] count_popped;
 
   assign count_kept = count + COUNT_WIDTH'(push_valid);
-  assign count_loaded = count_kept - COUNT_WIDTH'(1);
+  assign count_popped = count_kept - COUNT_WIDTH'(1);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -106,10 +105,10 @@ module dpc_egress
       if (push_valid) begin
         write_select <= {write_select[EGRESS_DEPTH-2:0], write_select[EGRESS_DEPTH-1]};
       end
-      if (load) begin
+      if (pop) begin
         read_select <= {read_select[EGRESS_DEPTH-2:0], read_select[EGRESS_DEPTH-1]};
       end
-      count <= load ? count_loaded : count_kept;
+      count <= pop ? count_popped : count_kept;
     end
   end
 
@@ -117,7 +116,7 @@ module dpc_egress
     if (reset) begin
       head_beat <= '0;
       head_parity <= 1'b0;
-    end else if (load) begin
+    end else if (pop) begin
       head_beat <= head_last ? 7'd0 : head_beat + 1'b1;
       head_parity <= head_parity ^ head_last;
     end
@@ -136,42 +135,32 @@ module dpc_egress
     end
   end
 
-  // output register
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      m_axis_tvalid <= 1'b0;
-      m_axis_tlast <= 1'b0;
-    end else begin
-      m_axis_tvalid <= load | (m_axis_tvalid & ~m_axis_tready);
-      if (load) begin
-        m_axis_tlast <= head_last;
-      end
-    end
-  end
+  // port register and skid entry
+  logic [TUSER_WIDTH-1:0] head_user;
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      m_axis_tdata <= head_data;
-      if (head_last) begin
-        m_axis_tuser <= {metric[head_parity], fold[head_parity]};
-      end else begin
-        m_axis_tuser <= TUSER_WIDTH'(head_first & start[head_parity]);
-      end
-    end
-  end
+  assign head_user = head_last ? {metric[head_parity], fold[head_parity]}
+                               : TUSER_WIDTH'(head_first & start[head_parity]);
 
-  // cell on the output, from its first beat presented to its last beat taken
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      output_open <= 1'b0;
-      output_parity <= 1'b0;
-    end else if (load && head_first) begin
-      output_open <= 1'b1;
-      output_parity <= head_parity;
-    end else if (taken && m_axis_tlast) begin
-      output_open <= 1'b0;
-    end
-  end
+  dpc_egress_port u_port (
+    .clk           (clk),
+    .reset         (reset),
+    .draining      (draining),
+    .pop           (pop),
+    .pop_data      (head_data),
+    .pop_user      (head_user),
+    .pop_first     (head_first),
+    .pop_last      (head_last),
+    .pop_parity    (head_parity),
+    .pop_ready     (pop_ready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tuser  (m_axis_tuser),
+    .m_axis_tready (m_axis_tready),
+    .taken         (taken),
+    .output_open   (output_open),
+    .output_parity (output_parity)
+  );
 
   // return a credit for every beat taken
   always_ff @(posedge clk) begin
@@ -182,16 +171,26 @@ module dpc_egress
     end
   end
 
-  // count cells at the last beat taken
-  // The count steps in two halves. A flag, registered a step ahead, marks a low half of all ones
-  // and carries into the high half in the same cycle, so every read of the count is exact.
+  // count cells one cycle after the last beat taken
+  // The taken last beat is registered first, so that m_axis_tready reaches no adder. The count
+  // steps in two halves. A flag, registered a step ahead, marks a low half of all ones and carries
+  // into the high half in the same cycle, so every read of the count is exact.
+  logic cell_taken;
   logic cells_carry;
+
+  always_ff @(posedge clk) begin
+    if (counter_reset) begin
+      cell_taken <= 1'b0;
+    end else begin
+      cell_taken <= taken & m_axis_tlast;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (counter_reset) begin
       cells_out <= '0;
       cells_carry <= 1'b0;
-    end else if (taken && m_axis_tlast) begin
+    end else if (cell_taken) begin
       cells_out[15:0] <= cells_out[15:0] + 1'b1;
       cells_carry <= cells_out[15:0] == 16'hFFFE;
       if (cells_carry) begin

@@ -7,7 +7,8 @@ module dpc_run_ctrl (
   output logic idle,
   output logic running,
   output logic draining,
-  output logic flush
+  output logic flush,
+  output logic gate_flush
 );
 
   // one-hot state: idle, running, draining, then one flush cycle back to idle
@@ -23,6 +24,15 @@ module dpc_run_ctrl (
       running <= (idle | running) & enable;
       draining <= (running & ~enable) | (draining & ~quiet);
       flush <= draining & quiet;
+    end
+  end
+
+  // a copy of the flush for the clock gates' enables alone, off the load of the clear's tree
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      gate_flush <= 1'b0;
+    end else begin
+      gate_flush <= draining & quiet;
     end
   end
 

@@ -62,6 +62,16 @@ module spey_dpc (
     .reset_n       (dsp_reset_seen_n)
   );
 
+  // the clock gates' own copy of the data path reset
+  logic gate_reset_n;
+
+  dpc_reset_copy u_gate_reset (
+    .clk           (clk_dsp),
+    .async_reset_n (rst_dsp_n),
+    .reset_n       (dsp_reset_n),
+    .copy_n        (gate_reset_n)
+  );
+
   assign dsp_reset = ~dsp_reset_n & ~scan_mode;
   assign fab_reset = ~rst_fab_n & ~scan_mode;
 
@@ -146,19 +156,26 @@ module spey_dpc (
   // The end of a drain clears every pointer and ownership flag, as the data path reset does.
   logic quiet;
   logic clear;
+  logic gate_flush;
+  logic gate_clear;
 
   dpc_run_ctrl u_run_ctrl (
-    .clk      (clk_dsp),
-    .reset    (dsp_reset),
-    .enable   (enable),
-    .quiet    (quiet),
-    .idle     (idle),
-    .running  (running),
-    .draining (draining),
-    .flush    (flush)
+    .clk        (clk_dsp),
+    .reset      (dsp_reset),
+    .enable     (enable),
+    .quiet      (quiet),
+    .idle       (idle),
+    .running    (running),
+    .draining   (draining),
+    .flush      (flush),
+    .gate_flush (gate_flush)
   );
 
   assign clear = dsp_reset | flush;
+
+  // The clock gates open on copies of the reset and the flush, whose flops drive little else. The
+  // reset's copy releases one edge after the data path reset, so the gates stay open a cycle longer.
+  assign gate_clear = (~gate_reset_n & ~scan_mode) | gate_flush;
 
   // ingress
   logic                  write_valid;
@@ -254,6 +271,7 @@ module spey_dpc (
   logic [SLICES-1:0][SAMPLE_WIDTH-1:0]   first_candidate;
   logic [SLICES-1:0][SAMPLE_WIDTH-1:0]   second_candidate;
   logic [SLICES-1:0]                     beat_select;
+  logic [SLICES-1:0]                     row_selected;
   logic [1:0]                            beat_index;
   logic [SLICES-1:0][2*SAMPLE_WIDTH-1:0] slice_beat;
 
@@ -261,8 +279,12 @@ module spey_dpc (
     logic gate_enable;
     logic gated_clk;
 
-    assign gate_enable = clear | load_capture[slice] | row_capture[slice] | index_valid
-                       | select_valid | beat_select[slice];
+    // A slice's gate opens while its valid row is selected for beats, a flop-only superset of its
+    // beat select: the beat select's credit and run terms came too late for the gate, and every
+    // flop behind the gate loads only with its own enable, so an open cycle without a beat
+    // changes nothing.
+    assign gate_enable = gate_clear | load_capture[slice] | row_capture[slice] | index_valid
+                       | select_valid | row_selected[slice];
 
     dpc_clock_gate u_gate (
       .clk         (clk_dsp),
@@ -317,7 +339,7 @@ module spey_dpc (
 
   dpc_clock_gate u_pair_gate (
     .clk         (clk_dsp),
-    .enable      (clear | pair_hold),
+    .enable      (gate_clear | pair_hold),
     .test_enable (scan_mode),
     .gated_clk   (pair_clk)
   );
@@ -421,7 +443,7 @@ module spey_dpc (
 
   dpc_clock_gate u_lane_gate (
     .clk         (clk_dsp),
-    .enable      (clear | lane_hold),
+    .enable      (gate_clear | lane_hold),
     .test_enable (scan_mode),
     .gated_clk   (lane_clk)
   );
@@ -473,7 +495,7 @@ module spey_dpc (
 
   dpc_clock_gate u_decision_gate (
     .clk         (clk_dsp),
-    .enable      (clear | decision_hold),
+    .enable      (gate_clear | decision_hold),
     .test_enable (scan_mode),
     .gated_clk   (decision_clk)
   );
@@ -593,6 +615,7 @@ module spey_dpc (
     .fetch_bank      (fetch_bank),
     .fetch_release   (fetch_release),
     .beat_select     (beat_select),
+    .row_selected    (row_selected),
     .beat_index      (beat_index),
     .issue_valid     (issue_valid),
     .issue_slice     (issue_slice),
@@ -658,7 +681,7 @@ module spey_dpc (
 
   dpc_clock_gate u_egress_gate (
     .clk         (clk_dsp),
-    .enable      (clear | result_valid | describe | egress_active),
+    .enable      (gate_clear | result_valid | describe | egress_active),
     .test_enable (scan_mode),
     .gated_clk   (egress_clk)
   );

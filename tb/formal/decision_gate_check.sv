@@ -33,7 +33,16 @@ module decision_gate_check
   logic rotation_active;
 
   assign clear = dsp_reset | flush;
-  assign gate_enable = clear | decision_hold;
+
+  // The gate opens on its own copies of the reset and the flush. The reset's copy asserts with the
+  // reset and releases one edge after it.
+  logic reset_copy = 1'b1;
+
+  always_ff @(posedge clk) begin
+    reset_copy <= dsp_reset;
+  end
+
+  assign gate_enable = dsp_reset | reset_copy | flush | decision_hold;
 
   dpc_gate_hold #(
     .CYCLES (HOLD)

@@ -12,7 +12,7 @@ extra_options=("$@")
 
 rtl_files=()
 for name in dpc_pkg dpc_prefix_add dpc_trig_quarter dpc_trig_rom dpc_phase_gen dpc_pair_product \
-            dpc_lane dpc_decide dpc_rotation_table dpc_correct; do
+            dpc_lane dpc_decide dpc_rotation_table dpc_correct dpc_correct_seq dpc_egress_port dpc_egress; do
   rtl_files+=("$root/rtl/$name.sv")
 done
 
@@ -68,6 +68,8 @@ for lanes in 3 4 6 12; do
 done
 lint dpc_rotation_table
 lint dpc_correct
+lint dpc_correct_seq
+lint dpc_egress
 
 # build and run one testbench
 run_test() {
@@ -116,6 +118,12 @@ for lanes in 3 4 6 12; do
 done
 run_test tb_rotation_table tb_rotation_table
 run_test tb_correct tb_correct
+
+# egress against the release 2.0 egress
+run_test egress_tb egress_tb "$root/tb/unit/egress_ref.sv"
+
+# correction sequencer against the release 2.0 sequencer
+run_test correct_seq_tb correct_seq_tb "$root/tb/unit/correct_seq_ref.sv"
 
 # summary
 echo "summary"
