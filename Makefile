@@ -71,6 +71,12 @@ ci: model-check unit bench-four-state function synth equiv layout layout-check l
 # A release gives SIGNOFF_FLAGS=--release, so that the same run also meets the release bars.
 SIGNOFF_FLAGS ?=
 
+# The same layout is signed off at the specification's clock and at the 1.6 GHz grade's, one run
+# after the other.
+SIGNOFF_GRADE_CONFIG = signoff/spey_dpc_1600.toml
+SIGNOFF_GRADE_FLAGS ?= $(SIGNOFF_FLAGS)
+
 signoff: layout-gds layout-views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/spey_dpc
+	signoff run $(SIGNOFF_GRADE_CONFIG) $(SIGNOFF_GRADE_FLAGS) --out build/signoff/spey_dpc_1600
 	$(MAKE) -k checks

@@ -79,9 +79,10 @@ set_output_delay {*}$fab_outside -min 0 $fab_chain_outputs
 
 # clock domain crossings
 # clk_dsp and clk_fab are asynchronous. Every crossing ends in a synchronizer or in held data that a synchronized
-# enable qualifies, so its delay is bounded by one clk_dsp period instead of a clock relation.
-set_max_delay 709 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_dsp]
-set_max_delay 709 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks clk_fab]
+# enable qualifies, so its delay is bounded by one functional clk_dsp period (dsp_period, set by the
+# mode's file) instead of a clock relation.
+set_max_delay $dsp_period -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_dsp]
+set_max_delay $dsp_period -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks clk_fab]
 
 # Hold has no meaning between the edges of unrelated clocks, and the synchronizers absorb any early change.
 set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_dsp]
@@ -89,7 +90,7 @@ set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks clk_fab]
 
 # asynchronous reset
 # rst_dsp_n only enters the reset synchronizer, which releases the reset on a clk_dsp edge. The port takes a delay
-# without a clock, and its paths are bounded by one clk_dsp period and have no hold check.
+# without a clock, and its paths are bounded by one functional clk_dsp period and have no hold check.
 set_input_delay 0 [get_ports rst_dsp_n]
-set_max_delay 709 -ignore_clock_latency -from [get_ports rst_dsp_n]
+set_max_delay $dsp_period -ignore_clock_latency -from [get_ports rst_dsp_n]
 set_false_path -hold -from [get_ports rst_dsp_n]

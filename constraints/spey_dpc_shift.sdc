@@ -1,5 +1,15 @@
 # spey-dpc scan shift mode
 
+# The clk_dsp period of the functional mode in ps, which bounds the crossings in this mode too: the
+# specification's 709 ps, or a speed grade's, whose constraints set grade_period and then read this
+# file. The grade's value is used once and dropped.
+if {[info exists grade_period]} {
+  set dsp_period $grade_period
+  unset grade_period
+} else {
+  set dsp_period 709
+}
+
 # clocks
 create_clock -name clk_dsp -period 5000 [get_ports clk_dsp]
 create_clock -name clk_fab -period 5000 [get_ports clk_fab]

@@ -64,7 +64,8 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_slew $clock_max_slew -max_skew $clock_max_skew \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  {*}$clock_tree_options
 report_cts -out_file $report_dir/cts.txt
 foreach mode [dict keys $timing_scenes] {
   set_mode $mode
@@ -261,27 +262,27 @@ dict for {root_name iterms} $macro_clocks {
 
 # time the port budgets from the built tree
 set ::clock_tree_built 1
-read_mode_constraints
-estimate_parasitics -placement
+estimate_for_timing placement
 report_port_registers tree
 report_macro_clocks tree
 
-# Order the scan chains by clock net now that the tree exists. Stitched by location alone, three
-# links in four crossed clock nets, and those links took most of the hold buffers.
+# Order the scan chains along the clock tree now that it exists. Stitched by location alone, three
+# links in four crossed clock nets and took most of the hold buffers. Ordered by clock net and
+# arrival, the links between branches of different gates still took 946 of release 2.0's 2,289.
 source $flow_dir/scan_restitch.tcl
-estimate_parasitics -placement
+estimate_for_timing placement
 
 # Repair setup, then hold with margin, in every mode and corner. Setup repair keeps every cell at
 # least its size, because its first sizing pass, which also shrinks cells, left four times as
 # many ends failing as it began with.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -skip_size_down
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement
 
 # report the tree and the timing
-estimate_parasitics -placement
+estimate_for_timing placement
 report_timing_summary cts
 report_port_registers cts
 report_macro_clocks cts

@@ -2,8 +2,10 @@
 
 LAYOUT_DIR ?= build/layout
 LAYOUT_NETLIST ?= build/synth/spey_dpc.v
-LAYOUT_SDC ?= constraints/spey_dpc_func.sdc
-LAYOUT_SHIFT_SDC ?= constraints/spey_dpc_shift.sdc
+# The layout is built for the 1.6 GHz grade, whose constraints read the specification's; the
+# specification's 709 ps clock is then met with the grade's margin.
+LAYOUT_SDC ?= constraints/spey_dpc_1600_func.sdc
+LAYOUT_SHIFT_SDC ?= constraints/spey_dpc_1600_shift.sdc
 LAYOUT_FUNC_SDC = $(LAYOUT_SDC)
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
@@ -16,7 +18,7 @@ export LAYOUT_DIR LAYOUT_SDC LAYOUT_FUNC_SDC LAYOUT_SHIFT_SDC
 
 # Each stage is rerun only when the hash of its inputs changes, so a touched
 # but unchanged file, or a stage that writes the same database again, costs nothing.
-LAYOUT_COMMON := flow/settings.tcl $(LAYOUT_HOOKS) $(LAYOUT_SDC) constraints/spey_dpc_common.sdc
+LAYOUT_COMMON := flow/settings.tcl $(LAYOUT_HOOKS) $(LAYOUT_SDC) constraints/spey_dpc_func.sdc constraints/spey_dpc_common.sdc
 LAYOUT_PLACE := flow/place.tcl $(LAYOUT_COMMON)
 
 floorplan_inputs := $(LAYOUT_NETLIST) flow/floorplan.tcl flow/scan_replace.tcl flow/macros.tcl $(LAYOUT_COMMON)
@@ -29,7 +31,7 @@ repair_inputs := $(LAYOUT_DIR)/global.odb $(LAYOUT_PLACE)
 placed_inputs := $(LAYOUT_DIR)/repair.odb $(LAYOUT_PLACE)
 
 # Stages from the clock tree on time both modes.
-LAYOUT_TIMED := $(LAYOUT_COMMON) $(LAYOUT_SHIFT_SDC)
+LAYOUT_TIMED := $(LAYOUT_COMMON) $(LAYOUT_SHIFT_SDC) constraints/spey_dpc_shift.sdc
 cts_inputs := $(LAYOUT_DIR)/placed.odb flow/cts.tcl flow/scan_restitch.tcl $(LAYOUT_TIMED)
 groute_inputs := $(LAYOUT_DIR)/cts.odb flow/route.tcl $(LAYOUT_TIMED)
 route_inputs := $(LAYOUT_DIR)/groute.odb flow/route.tcl $(LAYOUT_TIMED)
@@ -102,16 +104,21 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/gds.hash
 # driving cells, so that neither another corner nor an assumed driver leaks into the arcs.
 $(LAYOUT_DIR)/views.hash: $(views_inputs)
 
-# The shift mode has its slow and fast views, with the func views under their first names.
+# The shift mode has its slow and fast views, with the func views under their first names. The
+# 1.6 GHz grade's views are named after its constraints (spey_dpc_1600_func_slow.lib). Every
+# constraint file is copied, since the grade's copies source the copies of the specification's.
+VIEW_LIST = lef $(VIEW_CORNERS:%=func_%) shift_slow shift_fast $(VIEW_CORNERS:%=1600_func_%) 1600_shift_slow 1600_shift_fast
+
 $(VIEW_DIR)/spey_dpc.lef: $(LAYOUT_DIR)/views.hash
 	@mkdir -p $(VIEW_DIR)/constraints $(LAYOUT_DIR)/logs
-	@for sdc in $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) constraints/spey_dpc_common.sdc; do \
+	@for sdc in $(wildcard constraints/spey_dpc_*.sdc); do \
 	  grep -v '^set_driving_cell' $$sdc > $(VIEW_DIR)/constraints/$$(basename $$sdc); done
-	@for view in lef $(VIEW_CORNERS:%=func_%) shift_slow shift_fast; do \
-	  mode=$${view%_*}; corner=$${view##*_}; sdc=$(LAYOUT_SDC); log=views_$$corner; \
-	  if [ $$mode = shift ]; then sdc=$(LAYOUT_SHIFT_SDC); log=views_$$view; fi; \
+	@for view in $(VIEW_LIST); do \
+	  mode=$${view%_*}; corner=$${view##*_}; log=views_$$view; \
+	  if [ $$view = lef ]; then mode=func; fi; \
+	  if [ $$mode = func ]; then log=views_$$corner; fi; \
 	  echo "layout: running views $$view, log in $(LAYOUT_DIR)/logs/$$log.log"; \
-	  LAYOUT_STAGE=views VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_SDC=$(VIEW_DIR)/constraints/$$(basename $$sdc) \
+	  LAYOUT_STAGE=views VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_SDC=$(VIEW_DIR)/constraints/spey_dpc_$$mode.sdc \
 	    $(PNR) flow/views.tcl > $(LAYOUT_DIR)/logs/$$log.log 2>&1 \
 	    || { tail -n 30 $(LAYOUT_DIR)/logs/$$log.log; rm -f $@; exit 1; }; \
 	done

@@ -37,6 +37,9 @@ switch $stage {
   repair {
     estimate_parasitics -placement
     set_opt_config -area_per_period 20
+    if {[llength $repair_settings]} {
+      set_opt_config {*}$repair_settings
+    }
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
     # Legalize before the setup repair: the timing-driven placement leaves cells on the macros

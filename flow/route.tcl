@@ -17,7 +17,7 @@ switch $stage {
     global_route -congestion_report_file $report_dir/groute_congestion.rpt -verbose
 
     # judge the timing on the global routes
-    estimate_parasitics -global_routing
+    estimate_for_timing global_routing
     report_timing_summary groute_before_repair
 
     # repair what the routes changed, then route the changed nets again
@@ -32,7 +32,7 @@ switch $stage {
     check_placement
     global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_repaired.rpt
 
-    estimate_parasitics -global_routing
+    estimate_for_timing global_routing
     report_timing_summary groute
     report_port_registers groute
     report_design_area

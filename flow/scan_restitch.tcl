@@ -1,14 +1,8 @@
-# scan chain order by clock net
+# scan chain order by clock tree
 
-# Each chain keeps its flops, its scan_in and scan_out and its last flop, which the stitching
-# chose so that no chain ends on a synchronizer's first stage. The others are grouped by the
-# clock net at their pins, and the groups taken in falling clock arrival at the fast corner, in
-# windows of scan_arrival_window ps and by location inside a window. Shift paths then stay on one
-# clock net, or step to a net clocked no later than their source.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band [expr {round($scan_band_height * $dbu)}]
-set fast_scene [lindex $timing_scenes 0]_fast
 
 # the cells that a net reaches through buffers and inverters
 proc chain_sinks {net} {
@@ -91,7 +85,65 @@ proc strip_order {members height upward} {
   return $order
 }
 
-set group_band [expr {round($clock_cluster_diameter / 2.0 * $dbu)}]
+# the clock net above a clock net, through buffers, inverters and clock gates, "" at the top
+proc clock_parent {name} {
+  global block parent_of
+  if {[info exists parent_of($name)]} {
+    return $parent_of($name)
+  }
+  set parent_of($name) ""
+  set driver [[$block findNet $name] getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set inst [$driver getInst]
+  set inputs [$inst findITerm CLK]
+  if {$inputs eq "NULL"} {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+  }
+  if {[llength $inputs] == 1 && [[lindex $inputs 0] getNet] ne "NULL"} {
+    set parent_of($name) [[[lindex $inputs 0] getNet] getName]
+  }
+  return $parent_of($name)
+}
+
+# take the flops under a clock net, its own first, then each branch, the nearest next
+proc take_branch {name} {
+  global members centre children spread band order upward here
+  if {[dict exists $members $name]} {
+    set order [concat $order [strip_order [dict get $members $name] $band $upward]]
+    set upward [expr {!$upward}]
+    set here [dict get $centre $name]
+  }
+  set branches {}
+  if {[dict exists $children $name]} {
+    set branches [dict get $children $name]
+  }
+  while {[llength $branches]} {
+    set nearest ""
+    foreach branch $branches {
+      lassign [dict get $spread $branch] sum_x sum_y count
+      set distance [expr {abs($sum_x / $count - [lindex $here 0]) + abs($sum_y / $count - [lindex $here 1])}]
+      if {$nearest eq "" || $distance < $shortest} {
+        set nearest $branch
+        set shortest $distance
+      }
+    }
+    set branches [lsearch -all -inline -not -exact $branches $nearest]
+    take_branch $nearest
+  }
+}
+
+# Each chain keeps its flops, its scan_in and scan_out and its last flop, which the stitching
+# chose so that no chain ends on a synchronizer's first stage. The others are taken depth first
+# over the clock tree above them, so the flops under one clock gate follow each other. Branches of
+# different gates share little more than the root buffer, and the derate on the rest gave a link
+# between them 20 ps and more of hold to repair at the fast corner.
 set listing [open $::env(LAYOUT_DIR)/reports/scan_chains.txt w]
 set links 0
 for {set index 0} {$index < $scan_chains} {incr index} {
@@ -100,47 +152,66 @@ for {set index 0} {$index < $scan_chains} {incr index} {
   set last [lindex $flops end]
   set domain [get_name [lindex [get_property [get_pins [$last getName]/CLK] clocks] 0]]
 
-  # group the flops by the clock net at their pins, and window the groups by clock arrival
-  set groups [dict create]
+  # group the flops by the clock net at their pins
+  set members [dict create]
+  set centre [dict create]
   foreach flop [lrange $flops 0 end-1] {
     set box [$flop getBBox]
-    dict lappend groups [[[$flop findITerm CLK] getNet] getName] [list $flop \
+    dict lappend members [[[$flop findITerm CLK] getNet] getName] [list $flop \
       [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
-  set windows [dict create]
-  dict for {leaf members} $groups {
-    set sum 0.0
+
+  # build the tree above those nets, with the sum of flop locations under each net
+  set children [dict create]
+  set spread [dict create]
+  dict for {leaf group} $members {
     set x 0
     set y 0
-    foreach member $members {
-      lassign $member flop flop_x flop_y
-      set sum [expr {$sum + [clock_arrival [get_pins [$flop getName]/CLK] $fast_scene]}]
-      incr x $flop_x
-      incr y $flop_y
+    foreach member $group {
+      incr x [lindex $member 1]
+      incr y [lindex $member 2]
     }
-    set count [llength $members]
-    set key [expr {int(floor($sum / $count / $scan_arrival_window))}]
-    dict lappend windows $key [list $leaf [expr {$x / $count}] [expr {$y / $count}]]
+    set count [llength $group]
+    dict set centre $leaf [list [expr {$x / $count}] [expr {$y / $count}]]
+    set name $leaf
+    while {$name ne ""} {
+      if {![dict exists $spread $name]} {
+        dict set spread $name {0 0 0}
+        dict lappend children [clock_parent $name] $name
+      }
+      lassign [dict get $spread $name] sum_x sum_y sum_count
+      dict set spread $name [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [expr {$sum_count + $count}]]
+      set name [clock_parent $name]
+    }
   }
+
+  # walk the tree from the top, starting nearest the scan input
   set order {}
   set upward 1
-  foreach key [lsort -integer -decreasing [dict keys $windows]] {
-    foreach leaf [strip_order [dict get $windows $key] $group_band $upward] {
-      set order [concat $order [strip_order [dict get $groups $leaf] $band $upward]]
-    }
-    set upward [expr {!$upward}]
-  }
+  set box [[$block findBTerm "scan_in\[$index\]"] getBBox]
+  set here [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  take_branch ""
   lappend order $last
+  if {[llength $order] != [llength $flops]} {
+    error "scan chain $index: [llength $order] flops ordered of [llength $flops]"
+  }
 
   # stitch again, QN into the next SI
   foreach flop $flops {
     [$flop findITerm SI] disconnect
   }
   set net $head_net
+  set crossings 0
+  set clock ""
   foreach flop $order {
     [$flop findITerm SI] connect $net
     set net [[$flop findITerm QN] getNet]
     incr links
+    set previous $clock
+    set clock [[$flop findITerm CLK] getNet]
+    if {$previous ne "" && $clock ne $previous} {
+      incr crossings
+    }
   }
   if {$net ne [[$last findITerm QN] getNet]} {
     error "scan chain $index: the last flop moved"
@@ -150,8 +221,8 @@ for {set index 0} {$index < $scan_chains} {incr index} {
   foreach flop $order {
     puts $listing "  [$flop getName]"
   }
-  puts [format "scan order: chain %2d, %s, %d flops on %d clock nets in %d arrival windows" \
-    $index $domain [llength $order] [dict size $groups] [dict size $windows]]
+  puts [format "scan order: chain %2d, %s, %d flops on %d clock nets, %d links between clock nets" \
+    $index $domain [llength $order] [dict size $members] $crossings]
 }
 close $listing
 puts "scan order: $links links stitched again"

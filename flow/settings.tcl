@@ -58,7 +58,6 @@ set scan_enable_fanout 24
 set scan_enable_buffer BUFx4_ASAP7_75t_L
 set scan_enable_prefix scan_enable_
 set scan_out_buffer BUFx2_ASAP7_75t_L
-set scan_arrival_window 10
 
 # spare groups for metal-only changes, on a grid of columns by rows over the core
 set spare_grid {8 5}
@@ -118,6 +117,8 @@ set clock_max_slew 55
 set clock_max_skew 20
 set clock_cluster_size 20
 set clock_cluster_diameter 40
+# further options of the tree builder, from the hook file
+set clock_tree_options {}
 set port_register_skew 30
 set port_skew_exempt {scan_* rst_dsp_n}
 
@@ -127,9 +128,10 @@ set buffer_pattern {^(BUF|INV)x}
 set constant_ports {scan_mode scan_en}
 
 # The macro clock pins hang on the register tree ahead of the flops, by an offset sized at the
-# fast corner.
+# fast corner. At 45 ps the slow corner put them 75 to 90 ps ahead, and writes into them missed by
+# 24 ps at 625 ps where their reads kept 40 ps and more and hold at the fast corner 40 ps.
 set macro_clock_pin clk
-set macro_clock_offset 45
+set macro_clock_offset 25
 set macro_clock_tolerance 6
 set macro_clock_repeater BUFx12f_ASAP7_75t_L
 set macro_clock_driver BUFx6f_ASAP7_75t_L
@@ -140,6 +142,9 @@ set macro_clock_prefix macro_clock_
 # repair after the tree and after global routing
 set hold_margin 8
 set setup_margin 0
+# further settings of the repairs, kept in the database from the placement repair on, from the
+# hook file
+set repair_settings {}
 # Power recovery at global route gives back the setup slack above this margin, by smaller cells
 # and slower thresholds. The ECO's own margin then stands between it and sign-off.
 set power_recovery_margin 20
@@ -460,6 +465,25 @@ proc extract_for_timing {} {
   }
   close $rc
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  budgets_from_mean_arrival {extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing}
+}
+
+# estimate the wires of the placement or of the global routes for the timer
+proc estimate_for_timing {source} {
+  estimate_parasitics -$source
+  budgets_from_mean_arrival [list estimate_parasitics -$source]
+}
+
+# Read the constraints again once the wires are known, so that the port budgets count from the
+# register nearest the mean clock arrival with these wires, then give the wires to the timer again
+# for the loads that the constraints set. Read before the extraction, the budgets counted from a
+# register that the extracted tree put 11 ps ahead of the mean, and sign-off then read 11 ps less
+# setup slack on the east port's paths than the flow.
+proc budgets_from_mean_arrival {parasitics} {
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    read_mode_constraints
+    uplevel #0 $parasitics
+  }
 }
 
 # write the stage's database and DEF, with new cells on the supplies

@@ -23,9 +23,13 @@ CHECK_SYNTH = build/synth/spey_dpc.v
 # Power runs on the routed netlist once there is one, on the synthesized netlist before.
 POWER_ROUTED = $(filter %/final.def,$(CHECK_DEF))
 POWER_NETLIST = $(if $(POWER_ROUTED),$(CHECK_NETLIST),$(CHECK_DIR)/inputs/synth.v)
-POWER_DIR = $(CHECK_DIR)/power
 POWER_RUNS = workload idle quarter
-POWER_PERIOD_NS = 0.709
+
+# The power runs follow one clock: the specification's by default, the 1.6 GHz grade's with
+# check-power-1600.
+POWER_DIR ?= $(CHECK_DIR)/power
+POWER_PERIOD_NS ?= 0.709
+POWER_SDC ?= constraints/spey_dpc_func.sdc
 
 # cell models from the kit's Liberty, with empty physical cells from its LEF
 CELL_MODELS = $(CHECK_DIR)/cells/asap7_cells.v
@@ -72,7 +76,7 @@ $(CHECK_NETLIST): $(CHECK_DIR)/inputs/layout.def
 .PHONY: checks checks-bad check-slvt check-gating check-port-skew check-power check-reset4 check-scan
 .PHONY: check-slvt-bad check-gating-bad check-port-skew-bad check-power-bad check-reset4-bad check-scan-bad
 
-checks: check-slvt check-gating check-port-skew check-power check-reset4 check-scan power-breakdown
+checks: check-slvt check-gating check-port-skew check-power check-power-1600 check-reset4 check-scan power-breakdown
 
 checks-bad: check-slvt-bad check-gating-bad check-port-skew-bad check-power-bad check-reset4-bad check-scan-bad ir-sources-bad power-breakdown-bad
 	@echo "checks-bad: every check failed on its bad input"

@@ -5,8 +5,17 @@ HANDOFF_WORK = build/handoff-work
 HANDOFF_PNR = $(PNR_TOOL) -threads 4 -no_splash -exit
 HANDOFF_STA = sta -threads 4 -no_splash -exit
 HANDOFF_CORNERS = slow fast
-HANDOFF_MODES = func shift
+HANDOFF_MODES = func shift 1600_func 1600_shift
 HANDOFF_VIEWS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(mode)_%))
+
+# The 1.6 GHz grade's modes set clk_dsp to 625 ps and then read the specification's file of the mode,
+# which gives 709 ps on its own. The clocks of each mode go into the manifest.
+HANDOFF_CLOCK_func = clk_dsp 709 ps
+HANDOFF_CLOCK_shift = clk_dsp 5000 ps, crossings 709 ps
+HANDOFF_CLOCK_1600_func = clk_dsp 625 ps
+HANDOFF_CLOCK_1600_shift = clk_dsp 5000 ps, crossings 625 ps
+handoff_constraints = $(sort constraints/spey_dpc_$(1).sdc constraints/spey_dpc_$(lastword $(subst _, ,$(1))).sdc \
+  constraints/spey_dpc_common.sdc)
 HANDOFF_HELPER = /opt/signoff/sdc.tcl
 
 # Views may differ from the block by this much in ps where they hide delay, and by the second
@@ -27,7 +36,7 @@ HANDOFF_POWER = power_full.txt power_idle.txt power_partial.txt
 HANDOFF_FILES = $(HANDOFF_COPIES) spey_dpc.v spey_dpc_pwr.v $(HANDOFF_SDCS) $(HANDOFF_POWER) clock_insertion.txt \
   spey_dpc_pins.rst check_views.txt $(HANDOFF_SLACKS)
 
-.PHONY: handoff handoff-files handoff-bad handoff-bad-views view-diff
+.PHONY: handoff handoff-files handoff-bad handoff-bad-views view-diff port-slack-table port-slack-table-bad
 
 # The layout is made first. A second make then reads the final DEF, which the power runs need
 # and which a clean checkout does not have when make starts.
@@ -46,15 +55,12 @@ $(HANDOFF_DIR)/spey_dpc.lef: $(VIEW_DIR)/spey_dpc.lef
 	cp $< $@
 
 # The func views keep their first names in the layout's views folder.
-$(HANDOFF_DIR)/spey_dpc_func_%.lib: $(VIEW_DIR)/spey_dpc.lef
-	@mkdir -p $(@D)
-	@test -s $(VIEW_DIR)/spey_dpc_$*.lib || { echo "handoff: FAIL, no $(VIEW_DIR)/spey_dpc_$*.lib"; exit 1; }
-	cp $(VIEW_DIR)/spey_dpc_$*.lib $@
+handoff_view_lib = $(VIEW_DIR)/spey_dpc_$(patsubst func_%,%,$(1)).lib
 
-$(HANDOFF_DIR)/spey_dpc_shift_%.lib: $(VIEW_DIR)/spey_dpc.lef
+$(HANDOFF_LIBS:%=$(HANDOFF_DIR)/%): $(HANDOFF_DIR)/spey_dpc_%.lib: $(VIEW_DIR)/spey_dpc.lef
 	@mkdir -p $(@D)
-	@test -s $(VIEW_DIR)/spey_dpc_shift_$*.lib || { echo "handoff: FAIL, no $(VIEW_DIR)/spey_dpc_shift_$*.lib"; exit 1; }
-	cp $(VIEW_DIR)/spey_dpc_shift_$*.lib $@
+	@test -s $(call handoff_view_lib,$*) || { echo "handoff: FAIL, no $(call handoff_view_lib,$*)"; exit 1; }
+	cp $(call handoff_view_lib,$*) $@
 
 $(HANDOFF_DIR)/spey_dpc_%.spef: $(LAYOUT_DIR)/final.odb
 	@mkdir -p $(@D)
@@ -106,7 +112,7 @@ handoff_alone = folder=$(HANDOFF_WORK)/alone/$(5); rm -rf $$folder; mkdir -p $$f
 # read alone.
 define handoff_view
 $(HANDOFF_WORK)/signed_$(1)_$(2).txt $(HANDOFF_WORK)/arrivals_$(1)_$(2).txt &: $(HANDOFF_WORK)/sums/spey_dpc.v.sha256 \
-    $(HANDOFF_WORK)/sums/spey_dpc_$(2).spef.sha256 constraints/spey_dpc_$(1).sdc constraints/spey_dpc_common.sdc \
+    $(HANDOFF_WORK)/sums/spey_dpc_$(2).spef.sha256 $(call handoff_constraints,$(1)) \
     scripts/handoff_signed.tcl scripts/handoff_slack.tcl flow/settings.tcl $(HANDOFF_WORK)/liberty/stamp
 	@mkdir -p $(HANDOFF_WORK)/logs
 	@echo "handoff: signed-off constraints in $(1) mode at $(2), log in $(HANDOFF_WORK)/logs/signed_$(1)_$(2).log"
@@ -121,8 +127,8 @@ $(HANDOFF_WORK)/signed_$(1)_$(2).txt $(HANDOFF_WORK)/arrivals_$(1)_$(2).txt &: $
 $(HANDOFF_WORK)/sums/arrivals_$(1)_$(2).sha256: $(HANDOFF_WORK)/arrivals_$(1)_$(2).txt FORCE
 	@$$(handoff_sum)
 
-$(HANDOFF_DIR)/spey_dpc_$(1)_$(2).sdc: $(HANDOFF_WORK)/sums/arrivals_$(1)_$(2).sha256 constraints/spey_dpc_$(1).sdc \
-    constraints/spey_dpc_common.sdc scripts/handoff_sdc.py
+$(HANDOFF_DIR)/spey_dpc_$(1)_$(2).sdc: $(HANDOFF_WORK)/sums/arrivals_$(1)_$(2).sha256 $(call handoff_constraints,$(1)) \
+    scripts/handoff_sdc.py
 	@mkdir -p $$(@D)
 	$(PYTHON) scripts/handoff_sdc.py --mode $(1) --corner $(2) --constraints constraints/spey_dpc_$(1).sdc \
 	  --helper $(HANDOFF_HELPER) --arrivals $(HANDOFF_WORK)/arrivals_$(1)_$(2).txt --layout "$(HANDOFF_RUN)" --out $$@
@@ -134,7 +140,7 @@ $(HANDOFF_WORK)/alone_$(1)_$(2).txt: $(HANDOFF_WORK)/sums/spey_dpc_$(1)_$(2).sdc
 
 # the block's own port timing, from the signed-off constraints without driving cells as the views take them
 $(HANDOFF_WORK)/port_timing_$(1)_$(2).txt: $(LAYOUT_DIR)/final.odb $(HANDOFF_DIR)/spey_dpc_$(2).spef \
-    $(HANDOFF_WORK)/constraints/spey_dpc_$(1).sdc $(HANDOFF_WORK)/constraints/spey_dpc_common.sdc \
+    $(patsubst constraints/%,$(HANDOFF_WORK)/constraints/%,$(call handoff_constraints,$(1))) \
     scripts/port_timing.tcl flow/settings.tcl
 	@mkdir -p $$(@D)/logs
 	@echo "handoff: port timing in $(1) mode at $(2), log in $(HANDOFF_WORK)/logs/port_timing_$(1)_$(2).log"
@@ -175,14 +181,15 @@ $(HANDOFF_WORK)/constraints/%.sdc: constraints/%.sdc
 	grep -v '^set_driving_cell' $< > $@
 
 # views against each other, the integration notes, the block's own port timing and sign-off's port
-# slacks: $(call handoff_check,LEF,FUNC_SLOW_LIBERTY,NETLIST,FUNC_SLOW_SLACKS)
+# slacks, with the Liberty and the slacks of one view given, func_slow unless named:
+# $(call handoff_check,LEF,LIBERTY,NETLIST,SLACKS[,VIEW])
 comma := ,
 handoff_check = $(PYTHON) scripts/check_views.py --lef $(1) \
-  --liberty $(foreach view,$(HANDOFF_VIEWS),$(view)=$(if $(filter func_slow,$(view)),$(2),$(HANDOFF_DIR)/spey_dpc_$(view).lib)) \
+  --liberty $(foreach view,$(HANDOFF_VIEWS),$(view)=$(if $(filter $(or $(5),func_slow),$(view)),$(2),$(HANDOFF_DIR)/spey_dpc_$(view).lib)) \
   --timing $(foreach view,$(HANDOFF_VIEWS),$(view)=$(HANDOFF_WORK)/port_timing_$(view).txt) \
   --netlist $(3) --supply-netlist $(HANDOFF_DIR)/spey_dpc_pwr.v \
   --slacks $(foreach view,$(HANDOFF_VIEWS),$(view)=$(HANDOFF_WORK)/signed_$(view).txt$(comma)$(if \
-    $(filter func_slow,$(view)),$(4),$(HANDOFF_WORK)/alone_$(view).txt)) \
+    $(filter $(or $(5),func_slow),$(view)),$(4),$(HANDOFF_WORK)/alone_$(view).txt)) \
   --tolerance $(HANDOFF_TOLERANCE) --pessimism $(HANDOFF_PESSIMISM) --slack-limit $(HANDOFF_SLACK_LIMIT)
 
 HANDOFF_CHECKED = $(HANDOFF_DIR)/spey_dpc.lef $(HANDOFF_LIBS:%=$(HANDOFF_DIR)/%) $(HANDOFF_DIR)/spey_dpc.v \
@@ -200,17 +207,21 @@ $(HANDOFF_DIR)/check_views.txt: $(HANDOFF_CHECKED)
 $(HANDOFF_SLACKS:%=$(HANDOFF_DIR)/%): $(HANDOFF_DIR)/port_slack_%.txt: $(HANDOFF_DIR)/check_views.txt
 	cp $(HANDOFF_WORK)/alone_$*.txt $@
 
-# every file with its size, sum, commit and origin
+# every file with its size, sum, mode, clock, commit and origin
+handoff_mode = $(patsubst %_$(lastword $(subst _, ,$(1))),%,$(1))
+handoff_sdc_origin = $(call handoff_constraints,$(call handoff_mode,$(1))) with the arrivals at \
+  $(lastword $(subst _, ,$(1))), scripts/handoff_sdc.py
+
 $(HANDOFF_DIR)/MANIFEST.tsv: $(HANDOFF_FILES:%=$(HANDOFF_DIR)/%) scripts/handoff_manifest.py
-	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --run "$(HANDOFF_RUN)" --out $@ --source \
+	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --run "$(HANDOFF_RUN)" --out $@ \
+	  --modes $(foreach mode,$(HANDOFF_MODES),"$(mode)=$(HANDOFF_CLOCK_$(mode))") --source \
 	  "spey_dpc.gds=$(LAYOUT_DIR)/final.gds, cells and macros merged by flow/gds.py" \
 	  "spey_dpc.lef=$(VIEW_DIR)/spey_dpc.lef, flow/views.tcl" \
-	  $(foreach corner,$(HANDOFF_CORNERS),"spey_dpc_func_$(corner).lib=$(VIEW_DIR)/spey_dpc_$(corner).lib, func mode, flow/views.tcl") \
-	  $(foreach corner,$(HANDOFF_CORNERS),"spey_dpc_shift_$(corner).lib=$(VIEW_DIR)/spey_dpc_shift_$(corner).lib, shift mode, flow/views.tcl") \
+	  $(foreach view,$(HANDOFF_VIEWS),"spey_dpc_$(view).lib=$(call handoff_view_lib,$(view)), flow/views.tcl with $(VIEW_DIR)/constraints/spey_dpc_$(call handoff_mode,$(view)).sdc") \
 	  "spey_dpc.v=$(LAYOUT_DIR)/final.odb, logical netlist without physical-only cells for timing and simulation, scripts/handoff_netlist.tcl" \
 	  "spey_dpc_pwr.v=$(LAYOUT_DIR)/final.odb, physical netlist with supply pins and the fill and tap cells for LVS, scripts/handoff_netlist.tcl" \
 	  $(foreach corner,$(HANDOFF_CORNERS),"spey_dpc_$(corner).spef=$(LAYOUT_DIR)/spey_dpc_$(corner).spef, final stage") \
-	  $(foreach view,$(HANDOFF_VIEWS),"spey_dpc_$(view).sdc=constraints/spey_dpc_$(firstword $(subst _, ,$(view))).sdc and spey_dpc_common.sdc with the arrivals at $(lastword $(subst _, ,$(view))), scripts/handoff_sdc.py") \
+	  $(foreach view,$(HANDOFF_VIEWS),"spey_dpc_$(view).sdc=$(call handoff_sdc_origin,$(view))") \
 	  $(foreach view,$(HANDOFF_VIEWS),"port_slack_$(view).txt=spey_dpc_$(view).sdc read alone, scripts/handoff_alone.tcl") \
 	  "power_full.txt=+test=workload on $(CHECK_NETLIST), $(LAYOUT_DIR)/final.odb with spey_dpc_typical.spef, scripts/handoff_power.tcl and .py" \
 	  "power_idle.txt=+test=idle on $(CHECK_NETLIST), $(LAYOUT_DIR)/final.odb with spey_dpc_typical.spef, scripts/handoff_power.tcl and .py" \
@@ -219,19 +230,20 @@ $(HANDOFF_DIR)/MANIFEST.tsv: $(HANDOFF_FILES:%=$(HANDOFF_DIR)/%) scripts/handoff
 	  "spey_dpc_pins.rst=$(LAYOUT_DIR)/final.def, scripts/pin_table.py" \
 	  "check_views.txt=scripts/check_views.py"
 
-# Each planted fault must fail the check, on its own item.
+# Each planted fault must fail the check, on its own item, and on the named view where one is given:
+# $(call handoff_expect_failure,NAME,ITEM,COMMAND[,VIEW LABEL])
 define handoff_expect_failure
 @echo "handoff-bad: $(1), the check must fail"
 @if $(3) > $(HANDOFF_WORK)/bad/$(1).log 2>&1; then echo "handoff-bad: FAIL, the check passed $(1)"; exit 1; fi
-@grep '^  FAIL' $(HANDOFF_WORK)/bad/$(1).log | grep -F '$(2)' \
-  || { echo "handoff-bad: FAIL, $(1) failed, but not on $(2)"; exit 1; }
+@grep '^  FAIL' $(HANDOFF_WORK)/bad/$(1).log | grep -F '$(2)' | grep -F '$(or $(4),$(2))' \
+  || { echo "handoff-bad: FAIL, $(1) failed, but not on $(2)$(if $(4), in $(4))"; exit 1; }
 @echo "handoff-bad: $(1) failed as it must"
 endef
 
 handoff-bad: layout-gds layout-views
 	@$(MAKE) --no-print-directory handoff-bad-views CHECK_DEF=$(LAYOUT_DIR)/final.def
 
-handoff-bad-views: $(HANDOFF_CHECKED) $(HANDOFF_DIR)/spey_dpc_func_slow.sdc
+handoff-bad-views: $(HANDOFF_CHECKED) $(HANDOFF_DIR)/spey_dpc_func_slow.sdc $(HANDOFF_DIR)/spey_dpc_1600_func_slow.sdc
 	@mkdir -p $(HANDOFF_WORK)/bad
 	$(PYTHON) scripts/check_views.py --break pin-edge $(HANDOFF_DIR)/spey_dpc.lef $(HANDOFF_WORK)/bad/pin_edge.lef
 	$(call handoff_expect_failure,pin-edge,s_axis_tvalid on the inside edge,$(call handoff_check,$(HANDOFF_WORK)/bad/pin_edge.lef,$(HANDOFF_DIR)/spey_dpc_func_slow.lib,$(HANDOFF_DIR)/spey_dpc.v,$(HANDOFF_WORK)/alone_func_slow.txt))
@@ -249,7 +261,48 @@ handoff-bad-views: $(HANDOFF_CHECKED) $(HANDOFF_DIR)/spey_dpc_func_slow.sdc
 	$(PYTHON) scripts/check_views.py --break sdc-delay $(HANDOFF_DIR)/spey_dpc_func_slow.sdc $(HANDOFF_WORK)/bad/sdc_delay.sdc
 	@$(call handoff_alone,func,slow,$(HANDOFF_WORK)/bad/sdc_delay.sdc,$(HANDOFF_WORK)/bad/alone_sdc_delay.txt,bad_sdc_delay)
 	$(call handoff_expect_failure,sdc-delay,m_axis_tready clk_dsp setup,$(call handoff_check,$(HANDOFF_DIR)/spey_dpc.lef,$(HANDOFF_DIR)/spey_dpc_func_slow.lib,$(HANDOFF_DIR)/spey_dpc.v,$(HANDOFF_WORK)/bad/alone_sdc_delay.txt))
+	$(PYTHON) scripts/check_views.py --break timing $(HANDOFF_DIR)/spey_dpc_1600_func_slow.lib $(HANDOFF_WORK)/bad/grade_timing.lib
+	$(call handoff_expect_failure,grade-timing,at s_axis_tvalid rise,$(call handoff_check,$(HANDOFF_DIR)/spey_dpc.lef,$(HANDOFF_WORK)/bad/grade_timing.lib,$(HANDOFF_DIR)/spey_dpc.v,$(HANDOFF_WORK)/alone_1600_func_slow.txt,1600_func_slow),1600 func slow setup)
+	$(PYTHON) scripts/check_views.py --break sdc-delay $(HANDOFF_DIR)/spey_dpc_1600_func_slow.sdc $(HANDOFF_WORK)/bad/grade_sdc_delay.sdc
+	@$(call handoff_alone,1600_func,slow,$(HANDOFF_WORK)/bad/grade_sdc_delay.sdc,$(HANDOFF_WORK)/bad/alone_grade_sdc_delay.txt,bad_grade_sdc_delay)
+	$(call handoff_expect_failure,grade-sdc-delay,m_axis_tready clk_dsp setup,$(call handoff_check,$(HANDOFF_DIR)/spey_dpc.lef,$(HANDOFF_DIR)/spey_dpc_1600_func_slow.lib,$(HANDOFF_DIR)/spey_dpc.v,$(HANDOFF_WORK)/bad/alone_grade_sdc_delay.txt,1600_func_slow),1600 func slow:)
+# Without its grade_period line the grade's SDC falls back to 709 ps, which its port slacks must show.
+	grep -v '^set grade_period ' $(HANDOFF_DIR)/spey_dpc_1600_func_slow.sdc > $(HANDOFF_WORK)/bad/grade_period.sdc
+	@! cmp -s $(HANDOFF_DIR)/spey_dpc_1600_func_slow.sdc $(HANDOFF_WORK)/bad/grade_period.sdc \
+	  || { echo "handoff-bad: FAIL, no grade_period in $(HANDOFF_DIR)/spey_dpc_1600_func_slow.sdc"; exit 1; }
+	@$(call handoff_alone,1600_func,slow,$(HANDOFF_WORK)/bad/grade_period.sdc,$(HANDOFF_WORK)/bad/alone_grade_period.txt,bad_grade_period)
+	$(call handoff_expect_failure,grade-period,worst setup and hold slack of every port,$(call handoff_check,$(HANDOFF_DIR)/spey_dpc.lef,$(HANDOFF_DIR)/spey_dpc_1600_func_slow.lib,$(HANDOFF_DIR)/spey_dpc.v,$(HANDOFF_WORK)/bad/alone_grade_period.txt,1600_func_slow),1600 func slow:)
 	@echo "handoff-bad: every planted fault failed the views check"
+
+# the port slack section of the integration notes, from the hand-off as it stands
+PORT_SLACK_DOC = doc/port_slack.rst
+port_slack_table = $(PYTHON) scripts/port_slack_table.py --command "make port-slack-table"
+
+port-slack-table:
+	@test -s $(HANDOFF_DIR)/MANIFEST.tsv || { echo "port-slack-table: FAIL, no hand-off, run make handoff"; exit 1; }
+	$(port_slack_table) --handoff $(HANDOFF_DIR) --out $(PORT_SLACK_DOC)
+
+# A slack row cut short and a missing slack file must each fail the table.
+port-slack-table-bad:
+	@test -s $(HANDOFF_DIR)/MANIFEST.tsv || { echo "port-slack-table-bad: FAIL, no hand-off, run make handoff"; exit 1; }
+	@rm -rf $(HANDOFF_WORK)/bad/port_slack && mkdir -p $(HANDOFF_WORK)/bad/port_slack/row $(HANDOFF_WORK)/bad/port_slack/file
+	cp $(HANDOFF_DIR)/MANIFEST.tsv $(HANDOFF_DIR)/port_slack_*.txt $(HANDOFF_WORK)/bad/port_slack/row/
+	cp $(HANDOFF_DIR)/MANIFEST.tsv $(HANDOFF_DIR)/port_slack_*.txt $(HANDOFF_WORK)/bad/port_slack/file/
+	sed -i '0,/^s_axis_tdata\[0\] /s/^\(s_axis_tdata\[0\] *input *clk_dsp\) .*/\1/' $(HANDOFF_WORK)/bad/port_slack/row/port_slack_func_fast.txt
+	@! cmp -s $(HANDOFF_DIR)/port_slack_func_fast.txt $(HANDOFF_WORK)/bad/port_slack/row/port_slack_func_fast.txt \
+	  || { echo "port-slack-table-bad: FAIL, no s_axis_tdata[0] row to cut"; exit 1; }
+	rm $(HANDOFF_WORK)/bad/port_slack/file/port_slack_1600_func_slow.txt
+	@for case in row file; do \
+	  echo "port-slack-table-bad: $$case, the table must fail"; \
+	  if $(port_slack_table) --handoff $(HANDOFF_WORK)/bad/port_slack/$$case --out $(HANDOFF_WORK)/bad/port_slack/$$case.rst \
+	    > $(HANDOFF_WORK)/bad/port_slack/$$case.log 2>&1; then echo "port-slack-table-bad: FAIL, the table took the $$case fault"; exit 1; fi; \
+	  cat $(HANDOFF_WORK)/bad/port_slack/$$case.log; \
+	done
+	@grep -q "port_slack_func_fast.txt line [0-9]*: unread: s_axis_tdata\[0\] *input *clk_dsp$$" $(HANDOFF_WORK)/bad/port_slack/row.log \
+	  || { echo "port-slack-table-bad: FAIL, the cut row failed, but not as unread"; exit 1; }
+	@grep -q "no file .*port_slack_1600_func_slow.txt" $(HANDOFF_WORK)/bad/port_slack/file.log \
+	  || { echo "port-slack-table-bad: FAIL, the missing file failed, but not as missing"; exit 1; }
+	@echo "port-slack-table-bad: both planted faults failed the table"
 
 # this hand-off's abstract and timing views against an earlier release's hand-off, for the integration notes
 VIEW_BASE ?=

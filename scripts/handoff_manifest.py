@@ -4,8 +4,12 @@
 import argparse
 import hashlib
 import os
+import re
 import subprocess
 import sys
+
+# a file of one mode and corner: views, hand-off constraints, port slacks
+MODE_FILE = re.compile(r'^(?:spey_dpc|port_slack)_(\w+)_(slow|typical|fast)\.(lib|sdc|txt)$')
 
 
 def fail(message):
@@ -34,16 +38,30 @@ def digest(path):
     return sha.hexdigest()
 
 
+def mode_of(name, modes):
+    # Files of no mode serve every mode and clock.
+    match = MODE_FILE.match(name)
+    if match is None:
+        return 'all', 'all'
+    mode = match.group(1)
+    if mode not in modes:
+        fail(f'{name} is of mode {mode}, which is not among {sorted(modes)}')
+    return mode, modes[mode]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--dir', required=True, help='the hand-off folder')
     parser.add_argument('--run', required=True, help='name of the layout run the files come from')
     parser.add_argument('--source', nargs='+', required=True, metavar='FILE=ORIGIN',
                         help='each file of the folder and where it comes from')
+    parser.add_argument('--modes', nargs='+', required=True, metavar='MODE=CLOCK',
+                        help='each mode and the clocks that its constraints set')
     parser.add_argument('--out', required=True)
     args = parser.parse_args()
 
     origins = dict(item.split('=', 1) for item in args.source)
+    modes = dict(item.split('=', 1) for item in args.modes)
     present = sorted(name for name in os.listdir(args.dir)
                      if os.path.isfile(os.path.join(args.dir, name)) and name != os.path.basename(args.out))
     missing = sorted(set(origins) - set(present))
@@ -52,11 +70,13 @@ def main():
         fail(f'missing {missing}, not listed {unlisted}')
 
     commit = commit_of(os.path.dirname(os.path.abspath(__file__)))
-    rows = ['file\tbytes\tsha256\tcommit\trun\tfrom']
+    rows = ['# spey_dpc hand-off', f'# layout {args.run}', f'# commit {commit}',
+            'file\tbytes\tsha256\tmode\tclock\tcommit\trun\tfrom']
     for name in present:
         path = os.path.join(args.dir, name)
-        rows.append(f'{name}\t{os.path.getsize(path)}\t{digest(path)}\t{commit}\t{args.run}\t{origins[name]}')
-        print(f'handoff_manifest: {name:24s} {os.path.getsize(path):>11d} bytes  {origins[name]}')
+        mode, clock = mode_of(name, modes)
+        rows.append(f'{name}\t{os.path.getsize(path)}\t{digest(path)}\t{mode}\t{clock}\t{commit}\t{args.run}\t{origins[name]}')
+        print(f'handoff_manifest: {name:32s} {os.path.getsize(path):>11d} bytes  {mode:10s}  {clock:30s}  {origins[name]}')
     with open(args.out, 'w') as output:
         output.write('\n'.join(rows) + '\n')
     print(f'handoff_manifest: {len(present)} files at commit {commit}, layout {args.run}, into {args.out}')

@@ -1,5 +1,7 @@
 # power runs and reports
 
+POWER_CONFIG ?= signoff/spey_dpc.toml
+
 # The file list is rewritten when a file in it is newer or the list itself differs, such as when
 # the runs move from the synthesized to the routed netlist.
 POWER_BENCH = $(CHECK_MODELS) $(POWER_NETLIST) tb/spey_dpc_tb.sv tb/power_trace_tb.sv
@@ -48,25 +50,31 @@ $(POWER_DIR)/inputs/%.sha256: CHECK_FORCE
 
 # power of each run
 $(POWER_DIR)/%.annotation.txt $(POWER_DIR)/%.power.json $(POWER_DIR)/%.instances.tsv: $(POWER_INPUTS) \
-    $(LAYOUT_SDC) constraints/spey_dpc_common.sdc $(POWER_DIR)/%.vcd scripts/handoff_power.tcl flow/settings.tcl
+    $(POWER_SDC) $(wildcard constraints/spey_dpc_*.sdc) $(POWER_DIR)/%.vcd scripts/handoff_power.tcl flow/settings.tcl
 	@echo "power: power of the $* run on $(POWER_DESIGN), log in $(POWER_DIR)/$*.power.log"
-	@POWER_DESIGN=$(POWER_DESIGN) POWER_SPEF=$(POWER_SPEF) POWER_SDC=$(LAYOUT_SDC) POWER_VCD=$(POWER_DIR)/$*.vcd \
+	@POWER_DESIGN=$(POWER_DESIGN) POWER_SPEF=$(POWER_SPEF) POWER_SDC=$(POWER_SDC) POWER_VCD=$(POWER_DIR)/$*.vcd \
 	  POWER_SCOPE=power_trace_tb/bench/dut POWER_OUT=$(POWER_DIR)/$* \
 	  $(POWER_PNR) scripts/handoff_power.tcl > $(POWER_DIR)/$*.power.log 2>&1 \
 	  || { tail -n 20 $(POWER_DIR)/$*.power.log; exit 1; }
 
 # figures, limits and the three reports, in one script for the check and the hand-off
 handoff_power = $(PYTHON) scripts/handoff_power.py --design $(POWER_DESIGN) --spef "$(POWER_SPEF)" \
-  --netlist $(POWER_NETLIST) --sdc $(LAYOUT_SDC) --config $(SIGNOFF_CONFIG) --layout "$(POWER_LAYOUT)" \
+  --netlist $(POWER_NETLIST) --sdc $(POWER_SDC) --config $(POWER_CONFIG) --layout "$(POWER_LAYOUT)" \
   --commit $(HANDOFF_COMMIT)
 
 # A failed run removes its summary, so that the next make runs it again.
-$(POWER_REPORTS) $(POWER_DIR)/summary.txt &: $(POWER_RESULTS) scripts/handoff_power.py $(SIGNOFF_CONFIG)
+$(POWER_REPORTS) $(POWER_DIR)/summary.txt &: $(POWER_RESULTS) scripts/handoff_power.py $(POWER_CONFIG)
 	@$(handoff_power) --out $(POWER_DIR) $(foreach run,$(POWER_RUNS),$(run)=$(POWER_DIR)/$(run)) \
 	  || { rm -f $(POWER_DIR)/summary.txt; exit 1; }
 
 check-power: $(POWER_DIR)/summary.txt
 	@cat $<
+
+# the same runs and figures at the 1.6 GHz grade's clock
+check-power-1600:
+	@$(MAKE) --no-print-directory check-power POWER_PERIOD_NS=0.625 POWER_SDC=constraints/spey_dpc_1600_func.sdc \
+	  POWER_DIR=$(CHECK_DIR)/power_1600 POWER_CONFIG=signoff/spey_dpc_1600.toml
+.PHONY: check-power-1600
 
 # The workload's own trace and power, given as the idle run, are 100% of full load.
 check-power-bad: $(POWER_RESULTS)
@@ -93,7 +101,7 @@ $(BREAKDOWN_DIR)/breakdown.txt: $(POWER_INPUTS) $(POWER_DIR)/workload.vcd $(POWE
 	@test -n "$(POWER_ROUTED)" || { echo "power-breakdown: FAIL, no routed layout in $(LAYOUT_DIR)"; exit 1; }
 	@mkdir -p $(BREAKDOWN_DIR)/raw
 	@echo "power-breakdown: reading $(POWER_DESIGN), log in $(BREAKDOWN_DIR)/raw/run.log"
-	@POWER_DESIGN=$(POWER_DESIGN) POWER_SPEF=$(POWER_SPEF) POWER_SDC=$(LAYOUT_SDC) POWER_VCD=$(POWER_DIR)/workload.vcd \
+	@POWER_DESIGN=$(POWER_DESIGN) POWER_SPEF=$(POWER_SPEF) POWER_SDC=$(POWER_SDC) POWER_VCD=$(POWER_DIR)/workload.vcd \
 	  POWER_SCOPE=power_trace_tb/bench/dut POWER_OUT=$(BREAKDOWN_DIR)/raw/workload \
 	  $(POWER_PNR) scripts/power_breakdown.tcl > $(BREAKDOWN_DIR)/raw/run.log 2>&1 \
 	  || { tail -n 20 $(BREAKDOWN_DIR)/raw/run.log; exit 1; }

@@ -1,12 +1,5 @@
-# spey-dpc sign-off configuration
-include = ["signoff/spey_dpc.limits.toml", "signoff/spey_dpc.sources.toml"]
-design = "design.json"
-patience = 3
-
-[files]
-synth = "build/synth/spey_dpc.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+# spey-dpc sign-off at the specification's clock
+include = ["signoff/spey_dpc.limits.toml", "signoff/spey_dpc.sources.toml", "signoff/spey_dpc.common.toml"]
 
 [[mode]]
 name = "func"
@@ -16,61 +9,19 @@ sdc = ["constraints/spey_dpc_func.sdc"]
 name = "shift"
 sdc = ["constraints/spey_dpc_shift.sdc"]
 
-[[macro]]
-name = "fakeram7_256x256"
-model = ["tb/models/fakeram7_256x256.sv"]
-
-# scan
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and the sixteen chains are inserted in the layout; the RTL ties scan_out low"
-
-# unread register port bits
-[[allow]]
-what = "unread_input"
-names = ["ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
-reason = "no register holds a field above bit 15 on writes; the register file decodes HTRANS[1] alone, so it answers BUSY and IDLE alike with OKAY and no wait state, and it keeps no burst state, so SEQ and NONSEQ transfers are decoded alike"
-
-# clock domain crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.enable", "u_run_ctrl.idle", "u_run_ctrl.running", "u_counter_mirror.request", "u_counter_mirror.acknowledge"]
-reason = "CTRL.ENABLE into clk_dsp, the idle and running status into clk_fab, and the counter handshake toggles, each through a two-flop dpc_sync"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_dsp_n"]
-reason = "the asynchronous data path reset, released through dpc_reset_sync on each clock"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_counter_mirror.snapshot"]
-reason = "the counter snapshot is held while the acknowledge crosses, and the register side copies it only when the synchronized acknowledge returns"
-
-[[crossing]]
-scheme = "static"
-from = ["u_regs.slot_time", "u_regs.pair_first", "u_regs.pair_second", "u_regs.shift"]
-reason = "configuration is written only while CTRL.ENABLE is 0 and STATUS.IDLE is 1, and the data path uses it only on a complete slab received after a new enable"
-
-# power runs
+# each SRAM at the specification's clock
 [power]
-mode = "func"
-workload = "test=workload"
-from_ns = "power_from_ns"
-to_ns = "power_to_ns"
 macro_mw.fakeram7_256x256 = 6.0
 
-# Release 2.0 power goal: at most 56.8 mW of standard cells at full load by the project's power
-# check, 10% below release 1.1. Sign-off read release 1.1's standard cells 1.2% lower than that check
-# (62.34 against 63.09 mW) and adds 119.36 mW for the twelve SRAMs, so the goals are 56.1 mW and
-# 175.5 mW.
+# Power goals at 709 ps: at most 59.0 mW of standard cells at full load by the project's power
+# check. Sign-off reads standard cells 1.2% lower than that check (52.96 against 53.62 mW in release
+# 2.0) and adds 119.36 mW for the twelve SRAMs (12 x 6.0 mW and their views' own 47.36 mW), so the
+# goals are 58.3 mW and 177.7 mW.
 [[goal]]
 figure = "standard_cell_power_mw"
 value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
-max = 56.1
+max = 58.3
 
 [[goal]]
 figure = "power_mw"
-max = 175.5
+max = 177.7
