@@ -62,6 +62,7 @@ module correct_seq_tb;
 
   outputs_t ref_out;
   outputs_t new_out;
+  logic [SLICES-1:0] new_row_selected;
 
   // release 2.0 correction sequencer
   dpc_correct_seq_ref u_ref (
@@ -116,6 +117,7 @@ module correct_seq_tb;
     .fetch_bank      (new_out.fetch_bank),
     .fetch_release   (new_out.fetch_release),
     .beat_select     (new_out.beat_select),
+    .row_selected    (new_row_selected),
     .beat_index      (new_out.beat_index),
     .issue_valid     (new_out.issue_valid),
     .issue_slice     (new_out.issue_slice),
@@ -545,6 +547,12 @@ module correct_seq_tb;
       // compare every output in every cycle
       if (new_out !== expected) begin
         mismatch("outputs differ", expected);
+      end
+
+      // the slice gates' row select is the valid row under the drain select, around every beat select
+      if (new_row_selected !== (u_ref.row_valid & u_ref.drain_select)
+          || (new_out.beat_select & ~new_row_selected) !== '0) begin
+        mismatch("row select differs from the valid row under the drain select", expected);
       end
 
       // flag stimulus beyond the egress depth
