@@ -141,9 +141,9 @@ proc take_branch {name} {
 
 # Each chain keeps its flops, its scan_in and scan_out and its last flop, which the stitching
 # chose so that no chain ends on a synchronizer's first stage. The others are taken depth first
-# over the clock tree above them, so the flops under one clock gate follow each other. Branches of
-# different gates share little more than the root buffer, and the derate on the rest gave a link
-# between them 20 ps and more of hold to repair at the fast corner.
+# over the clock tree above them, so that the flops under one branch follow each other. A link
+# between branches that part near the root takes the derate of both as hold step, 20 ps and more
+# at the fast corner, and such links took most of the hold buffers after the tree.
 set listing [open $::env(LAYOUT_DIR)/reports/scan_chains.txt w]
 set links 0
 for {set index 0} {$index < $scan_chains} {incr index} {
@@ -201,17 +201,10 @@ for {set index 0} {$index < $scan_chains} {incr index} {
     [$flop findITerm SI] disconnect
   }
   set net $head_net
-  set crossings 0
-  set clock ""
   foreach flop $order {
     [$flop findITerm SI] connect $net
     set net [[$flop findITerm QN] getNet]
     incr links
-    set previous $clock
-    set clock [[$flop findITerm CLK] getNet]
-    if {$previous ne "" && $clock ne $previous} {
-      incr crossings
-    }
   }
   if {$net ne [[$last findITerm QN] getNet]} {
     error "scan chain $index: the last flop moved"
@@ -221,8 +214,8 @@ for {set index 0} {$index < $scan_chains} {incr index} {
   foreach flop $order {
     puts $listing "  [$flop getName]"
   }
-  puts [format "scan order: chain %2d, %s, %d flops on %d clock nets, %d links between clock nets" \
-    $index $domain [llength $order] [dict size $members] $crossings]
+  puts [format "scan order: chain %2d, %s, %d flops on %d clock nets under %d tree nets" \
+    $index $domain [llength $order] [dict size $members] [dict size $spread]]
 }
 close $listing
 puts "scan order: $links links stitched again"
