@@ -4,7 +4,7 @@ Design review
 Each row is a fault shown by working a concrete case through the plan, with the fix the plan now carries and the run that covers it.
 R1 to R11 come from the first reading of the requirements and the plan, S1 to S4 from a second reading of the fixed plan, R12 from a layout run, and C1 to C6 from the closure of the first signed-off layout.
 E1 to E4 come from the review of the release 1.1 change (decision ties to the fold nearest zero), which worked tie, reset and drain cases through the specification, the patch and the ECO plan and showed no fault: E1 lists the cases it worked, and E2 to E4 are weaknesses that it found without a failing case.
-G1 to G6 come from the review of the release 3.0 changes for the 1.6 GHz grade (the east port register with a skid entry, and the clock gates' own copies of the reset and the flush). G1 and G2 are faults shown with a failing case, G3 to G5 weaknesses without one, and G6 lists the cases worked without a fault.
+G1 to G6 come from the review of the release 3.0 changes for the 1.6 GHz grade (the east port register with a skid entry, and the clock gates' own copies of the reset and the flush). G1 and G2 are faults shown with a failing case, G3 to G5 weaknesses without one, and G6 lists the cases worked without a fault. G7 to G10 come from a second review, of the correction sequencer's registered issue terms and the slab slice gates' enable. It showed no fault in function: G7 to G9 are weaknesses, and G10 lists the cases worked.
 
 .. list-table::
    :header-rows: 1
@@ -329,3 +329,84 @@ G1 to G6 come from the review of the release 3.0 changes for the 1.6 GHz grade (
      - None needed.
      - bench in both simulators, egress comparison bench (``tb/unit``),
        four-state reset check
+   * - G7
+     - A sink stall with a correction row selected keeps that slice's gate
+       open for the whole stall, where release 2.0 closed it once the
+       credits ran out. In the stalls run at 625 ps the slice gates are open
+       for 127,108 slice-cycles against release 2.0's 119,190 in 37,511
+       cycles. Of the 7,918 extra, 7,912 fall at zero credits, 6,720 of them
+       in a row at the stall point, and 6 are the reset copy's cycle (G4).
+       The framing and disable runs add 6,532 and 718. The workload, idle
+       and quarter runs add only the reset copy's cycle, so the power
+       figures stand. The gated clock of a slice drives only the twelve
+       register-group gates that synthesis put in front of all 2,444 of the
+       slice's flops (27.3 fF of clock pins), about 21 uW at 1.6 GHz and
+       0.7 V before the wire, under 0.05% of the standard cells' power.
+     - low
+     - None in the RTL, because the cost is small and the credit term is
+       what missed timing. The plan says that the slice gate also stays open
+       while its selected row waits for egress credits, since the gates no
+       longer "close when the unit has no valid work".
+     - None of the project's runs, since the bench's internal checks do not
+       judge the slice gates. A monitor beside the bench formed release
+       2.0's enable from the same state in every run (see G10).
+   * - G8
+     - The plan's Backpressure section says that the correction reads a row
+       only when the egress has room for its four beats, counting the rows
+       in flight. The read test has no credit term, in release 2.0 and now.
+       Rows are read up to six ahead as row registers free up, and only the
+       beat issue waits for a credit. In the stalls run 704 of 4,608 row
+       reads are made with zero credits, and in the workload run 6,137 of
+       6,144 with fewer than four. No beat is lost, because every beat still
+       waits for its credit. These early reads are why a stalled sink leaves
+       a row selected (G7).
+     - low
+     - The plan says that rows are read ahead into the free row registers
+       and that each beat waits for an egress credit, so a stalled egress
+       stops the beats first.
+     - stalls (each beat against the model)
+   * - G9
+     - The comment in the reset synchronizer still calls its flops the only
+       ones of the block with an asynchronous clear. The gates' reset copy
+       (``dpc_reset_copy``) clears asynchronously too, as the plan now
+       states.
+     - low
+     - None in release 3.0: any change of the RTL's text draws synthesis's
+       cells anew, and the comment waits for the next RTL change. The plan
+       names both.
+     - None (a comment)
+   * - G10
+     - No fault was shown in the registered issue terms or in the slice gate
+       enable. Worked in the four-state simulator: (a) ``row_ready`` and
+       ``credits_left`` load the same next values as ``row_valid``,
+       ``drain_select`` and ``credits`` and reset with them (0, and 1 for ten
+       credits), so they equal release 2.0's terms in every cycle. The
+       comparison bench's 24 runs (600,000 cycles, no output difference),
+       with the two equalities, one-hot ``drain_select`` and the beat select
+       inside ``row_selected`` checked in each of the 599,393 cycles after
+       the first clear: 533 first cycles after a clear (46 data path resets,
+       486 flushes), 27,513 beats under keep in 448 drains with keep, 171,034
+       cycles using the last credit while a credit returns, 55,837 returns
+       at zero credits. No failure and no unknown bit. A one-cycle flip of
+       the expected credit test was reported. The single expression for
+       ``row_valid`` differs from release 2.0's if chain only for an unknown
+       ``row_done``, which needs unknown credits, and then release 2.0's
+       issue is unknown too. (b) Every flop behind a slice gate loads only
+       with its own enable, the macros take the ungated ``clk_dsp``, and in
+       the current netlist the slice gate drives nothing but the twelve
+       group gates. The gated share is unchanged at 97.9% of 25,355 flops.
+       The gating table's "valid correction row of slice k selected" is
+       exactly ``row_valid & drain_select``. The gates' reset copy can rise
+       only an edge after the synchronized reset, and both clear together,
+       so the gates' clear covers the old one. Every bench run at 709 and
+       625 ps (22 runs) passed with a monitor that found no cycle in which
+       a slice gate was closed where release 2.0's enable was high and no
+       unknown enable. Forcing slice 2's gate closed for 200 ns was reported
+       in 116 cycles and failed the bench. With ``row_selected`` tied low,
+       or moved one slice on, the workload and stalls runs fail. Not run:
+       gate-level simulation, a formal proof of (a), and power on the
+       layout.
+     - none
+     - None needed.
+     - correction sequencer comparison bench in both simulators, bench in
+       both simulators

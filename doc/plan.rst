@@ -398,9 +398,9 @@ Backpressure
 
 Backpressure runs upstream without losing a beat. The pair sequencer starts
 a cell only when a decision queue entry is free for it, counting the cells
-still in the pipelines. The correction reads a row only when the egress has
-room for its four beats, counting the rows in flight. A stalled egress
-therefore stops the correction first. The decision queue then fills and the
+still in the pipelines. The correction reads rows ahead into its free row
+registers, and each beat waits for an egress credit, counting the beats in
+flight. A stalled egress therefore stops the correction's beats first. The decision queue then fills and the
 pair path stops at a cell boundary, loads stop, no cell is released to the
 ingress, and finally ``s_axis_tready`` falls. A starved ingress leaves the
 read side idle after the last complete slab.
@@ -510,6 +510,8 @@ Each flop has a synchronous reset or none, because the ASAP7 scan flops
 have no reset pin. The only exceptions are the four flops of the two
 ``dpc_reset_sync`` instances and the clock gates' copy of the data path reset
 (``dpc_reset_copy``), which clear asynchronously and are not scanned. The
+comment in ``dpc_reset_sync`` still names its own four alone (design review,
+G9). The
 copy, and a copy of the run control's flush, open the clock gates, so that
 the gates' enables do not wait on the reset tree of the whole data path. The
 copy releases one edge after the data path reset, so the gates stay open one
@@ -546,7 +548,8 @@ Power and clock gating
 All clock gates are instances of ``dpc_clock_gate`` (``ICGx2_ASAP7_75t_L``),
 in two levels. Unit gates are instantiated in the RTL on the branch of each unit
 (slices, pair path, lanes, decision and correction, egress) and close when
-the unit has no valid work. Register-group gates below them are inferred by
+the unit has no valid work. From release 3.0 a slice's gate also stays open
+while its selected correction row waits for egress credits. Register-group gates below them are inferred by
 synthesis from plain load enables. Register groups outside the units get
 their own gates too: each pair table entry, each slot time, each counter
 mirror word and each quarter of the ingress row. At least 90% of flops must
