@@ -48,6 +48,5 @@ reason = "configuration is written only while CTRL.ENABLE is 0 and STATUS.IDLE i
 # power runs
 [power]
 mode = "func"
-workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"

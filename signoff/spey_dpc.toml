@@ -9,8 +9,9 @@ sdc = ["constraints/spey_dpc_func.sdc"]
 name = "shift"
 sdc = ["constraints/spey_dpc_shift.sdc"]
 
-# each SRAM at the specification's clock
+# the workload and each SRAM at the specification's clock
 [power]
+workload = "test=workload"
 macro_mw.fakeram7_256x256 = 6.0
 
 # Power goals at 709 ps: at most 59.0 mW of standard cells at full load by the project's power

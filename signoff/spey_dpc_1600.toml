@@ -9,8 +9,9 @@ sdc = ["constraints/spey_dpc_1600_func.sdc"]
 name = "shift"
 sdc = ["constraints/spey_dpc_1600_shift.sdc"]
 
-# each SRAM at the grade's clock, 6 mW x 709/625
+# the workload at the grade's clock, and each SRAM at 6 mW x 709/625
 [power]
+workload = "test=workload +period_ns=0.625"
 macro_mw.fakeram7_256x256 = 6.81
 
 [[goal]]
