@@ -1,6 +1,45 @@
 Release notes
 =============
 
+Release 3.0
+-----------
+
+Release 3.0 is a speed grade: the block is closed with ``clk_dsp`` at
+625 ps (1.6 GHz), and the same layout serves the 1.41 GHz product at the
+specification's 709 ps. Results are bit-exact and the throughput in cycles
+is unchanged. The pins, pin order, pin layers, outline and the forty spare
+groups are release 2.0's. Release 2.0 stays the lower-power choice for a
+product that needs only 1.41 GHz: release 3.0's cells are sized for the
+faster clock.
+
+What changed
+~~~~~~~~~~~~
+
+- The east port register takes its next value by ``m_axis_tready`` from two
+  values formed from registers, with a skid entry behind it. The beats at
+  the port are release 2.0's in every cycle. CELLS_OUT now counts a cell in
+  the ``clk_dsp`` cycle after the handshake of its last beat (Interface,
+  Registers).
+- The clock gates open on their own copies of the data path reset and the
+  flush, and stay open one cycle longer after a reset. The correction
+  sequencer keeps its issue terms in registers, and a slab slice's gate
+  opens while its selected correction row is valid (plan, Power and clock
+  gating; design review G1 to G10).
+- Constraints: ``constraints/spey_dpc_1600_func.sdc`` and
+  ``spey_dpc_1600_shift.sdc`` set the grade's period and read the
+  specification's files. ``make signoff`` signs off the layout with
+  ``signoff/spey_dpc.toml`` (709 ps) and ``signoff/spey_dpc_1600.toml``
+  (625 ps), one after the other.
+- The layout is built for 625 ps. Clock gates are copied near their flops,
+  the SRAM clocks hang 25 ps ahead of the flops at the fast corner (45 ps
+  before), repairs close every end within reach, the scan chains follow the
+  clock tree, and every stage reads the constraints again once its wires
+  are known, which removed the 10 ps by which the flow's setup figure
+  exceeded sign-off's in release 2.0.
+- The hand-off carries the Liberty, SDC and port slack of both clocks, and
+  the integration notes' port slack tables are generated from the hand-off
+  (``make port-slack-table``).
+
 Release 2.0
 -----------
 

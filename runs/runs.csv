@@ -29,3 +29,14 @@ power-6,b0a3c4e+,layout for power (weight 3 and power-4 and power-5 levers; 56.2
 power-7,7fd2fec,layout for power (power-6 and spares and threshold recovery; 53.75 mW),10.0,0,4.7,0,0,78739,94744,power-recovery.rst
 signoff-10,a0994cd,sign-off (release 2.0 layout; record),4.4,0,6.2,0,0,78739,95867,power-recovery.rst
 signoff-11,30b8fe9,sign-off (release 2.0 run),4.4,0,6.2,0,0,78739,95867,power-recovery.rst
+grade-1,2f3f84d+625,clock tree (release 2.0 at 625 ps),-98.0,-3827.5,8.3,,,78739,95503,speed-grade.rst
+grade-1,2f3f84d+625,detailed route (release 2.0 at 625 ps; stopped),-76.8,-2177.4,,0,,78739,,speed-grade.rst
+grade-2,2f3f84d+,global route (port skid; gate copies; macro offset 25; ends within reach),-16.2,-273.9,8.0,0,,78739,98464,speed-grade.rst
+grade-3,2f3f84d+,global route (ready as last choice; budgets after wires),-45.7,-77.9,1.7,0,,78739,97015,speed-grade.rst
+grade-4,2931486-,global route (registered issue terms),-5.6,-6.0,8.0,0,,78739,,speed-grade.rst
+grade-4,2931486-,final (route; ECO; threshold recovery),9.9,0,6.4,0,0,78739,96343,speed-grade.rst
+grade-5,4f4fe2f,global route (slice gates on the selected row; scan order along the tree; hold repair of missed ends),2.0,0,8.0,0,,78739,,speed-grade.rst
+grade-5,4f4fe2f,final (release 3.0 layout),10.0,0,4.7,0,0,78739,96286,speed-grade.rst
+signoff-12,4f4fe2f,sign-off at 709 ps (release 3.0 layout; record),61.8,0,4.3,0,0,78739,96286,speed-grade.rst
+signoff-13,4f4fe2f,sign-off at 625 ps (record; failed: power ir goals; workload at 709 ps),0.1,0,4.3,0,0,78739,96286,speed-grade.rst
+signoff-14,4f4fe2f+,sign-off at 625 ps: power ir goals again with the workload at 625 ps (record of power),,,,,,,,speed-grade.rst
