@@ -40,6 +40,37 @@ What changed
   the integration notes' port slack tables are generated from the hand-off
   (``make port-slack-table``).
 
+Figures of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+From sign-off runs signoff-12 (709 ps) and signoff-13 and 14 (625 ps) on
+commit 4f4fe2f and the own checks on the same layout (final.def
+ddee9998...); the release run is recorded in runs, Speed grade at 1.6 GHz.
+
+- Setup +61.8 ps at 709 ps and +0.1 ps at 625 ps (slow corner, both modes),
+  hold +4.3 ps (FF) and +10.5 ps (SS), port registers 27.1 ps from the mean
+  (sign-off) and 25.3 ps (SS), 11.5 ps (FF) (own check).
+- Standard cells at full load 58.73 mW at 709 ps and 66.51 mW at 625 ps
+  (goals 59.0 and 66.9 mW), block estimates 130.7 and 148.2 mW, idle 5.7%
+  and 5.6%, partial load 29.9% and 29.7%. Sign-off reads 177.4 and
+  201.0 mW (goals 177.7 and 201.6 mW).
+- SLVT 9.1% of cells, 97.9% of flops behind a clock gate, IR drop 0.94% at
+  709 ps and 1.07% at 625 ps (worst rail).
+- 84,154 synthesized and 96,286 placed cells, 723 hold buffers (2,289 in
+  release 2.0), 0 router markers.
+
+Open in release 3.0
+~~~~~~~~~~~~~~~~~~~
+
+- ``make equiv-routed`` ends without an answer on the routed netlist since
+  clock gates are copied, and is left out of continuous integration.
+  Sign-off's equiv and rtl checks pass.
+- Setup at 625 ps is +0.1 ps at sign-off against the flow's +10.0 ps: the
+  flow extracts for timing and reads less wire capacitance than sign-off.
+- The hand-off's power reports are at 709 ps. The 625 ps figures are in
+  the integration notes.
+- The reset synchronizer's comment is stale (design review G9).
+
 Release 2.0
 -----------
 

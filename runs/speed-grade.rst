@@ -356,3 +356,138 @@ are the likely cause, as the paired run names them, but it is not shown.
 The check stays a listed miss and is left out of continuous integration.
 Sign-off's equiv (routed against synthesized netlist, register by register
 with clocks) and rtl checks passed.
+
+Release 2.0 against release 3.0
+-------------------------------
+
+Release 2.0 is its release layout (signoff-10), release 3.0 the layout of
+grade-5 (signoff-12 to 14). Power is the power check's and the breakdown's
+(``make power-breakdown``, and at 625 ps the same with the 625 ps runs), the
+worst paths the census of the final layout with its extracted slow
+parasitics and the constraints read again after them, the rest sign-off's
+unless marked. Release 2.0 was not signed off at 625 ps: its flow read
+-76.8 ps after detailed routing (grade-1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - 2.0 at 709 ps
+     - 3.0 at 709 ps
+     - 3.0 at 625 ps
+   * - Setup, SS (sign-off)
+     - +4.4 ps
+     - +61.8 ps
+     - +0.1 ps
+   * - Hold, FF and SS (sign-off)
+     - +6.2 ps, +16.1 ps
+     - +4.3 ps, +10.5 ps
+     - +4.3 ps, +10.5 ps
+   * - Worst port to register (census)
+     - +3.8 ps, ``m_axis_tready`` to the cell counter
+     - not run
+     - +11.4 ps, ``m_axis_tready`` to the port register
+   * - Worst clock gate enable (census)
+     - +19.9 ps, decision gate
+     - not run
+     - +32.2 ps, egress gate
+   * - Worst SRAM input (census)
+     - +15.2 ps
+     - not run
+     - +10.9 ps
+   * - Worst lane accumulate, correction, pair product, rotation (census)
+     - +10.0, +10.0, +10.5, +10.2 ps
+     - not run
+     - +10.0, +10.0, +10.8, +10.3 ps
+   * - Worst control path (census)
+     - +10.1 ps, slab slice operand select
+     - not run
+     - +10.5 ps, slab slice operand select
+   * - Endpoints under +60 ps (census)
+     - 1,625
+     - not run
+     - 2,403
+   * - SLVT share of cells
+     - 4.2%
+     - 9.1%
+     - 9.1%
+   * - Placed cells, flops
+     - 95,867, 25,246
+     - 96,286, 25,355
+     - one layout
+   * - Hold buffers
+     - 2,289
+     - 723
+     - one layout
+   * - Clock tree cells, clock gates in the netlist
+     - 1,891, 447
+     - 531, 1,932 (455 from synthesis, the rest copies)
+     - one layout
+   * - ``clk_dsp`` insertion, mean at SS and FF
+     - 364.4 ps, 225.1 ps
+     - 350.9 ps, 221.3 ps
+     - one layout
+   * - Wire length (sign-off)
+     - 1,067,367 um
+     - 1,066,136 um
+     - one layout
+   * - Clock tree cells and wires, mW
+     - 6.30
+     - 8.51
+     - 9.59
+   * - Clock gates, mW
+     - 0.57
+     - 1.94
+     - 2.19
+   * - Register clock pins, mW
+     - 12.18
+     - 12.40
+     - 14.05
+   * - Registers, mW
+     - 8.37
+     - 8.45
+     - 9.58
+   * - Scan loads, mW
+     - 0.76
+     - 0.74
+     - 0.84
+   * - Hold buffers, mW
+     - 0.53
+     - 0.16
+     - 0.18
+   * - Timing repair buffers, mW
+     - 5.86
+     - 7.57
+     - 8.57
+   * - Other combinational, mW
+     - 19.06
+     - 18.97
+     - 21.51
+   * - Standard cells at full load, mW
+     - 53.62
+     - 58.73
+     - 66.51
+   * - Slab slices, lanes, correction, pair product, mW
+     - 10.90, 18.49, 5.34, 4.43
+     - 12.99, 19.31, 4.96, 4.24
+     - 14.73, 21.90, 5.62, 4.80
+   * - Idle, partial load
+     - 5.0%, 29.2%
+     - 5.7%, 29.9%
+     - 5.6%, 29.7%
+   * - Static IR drop, worst rail (sign-off)
+     - 0.98%
+     - 0.94%
+     - 1.07%
+
+The grade costs 5.1 mW of standard cells at 709 ps against release 2.0
+(+9.5%), within the 59.0 mW goal: 3.5 mW more in the clock network, where
+the gate copies drive their own branches, and 1.7 mW more in repair buffers,
+with SLVT on 9.1% of cells against 4.2%. Setup at 625 ps has no margin at
+sign-off (+0.1 ps, the flow's extraction, above), and 2,403 endpoints lie
+within 60 ps, against 1,625 at 709 ps in release 2.0. The census at 709 ps
+of the 3.0 layout was not run: every ``clk_dsp`` path there has 84 ps more
+than at 625 ps, and sign-off's worst at 709 ps, +61.8 ps, is a ``clk_fab``
+path (``ahb_haddr[2]`` to the read data register), which the grade does not
+change.
