@@ -491,3 +491,14 @@ of the 3.0 layout was not run: every ``clk_dsp`` path there has 84 ps more
 than at 625 ps, and sign-off's worst at 709 ps, +61.8 ps, is a ``clk_fab``
 path (``ahb_haddr[2]`` to the read data register), which the grade does not
 change.
+
+The boundary against release 2.0
+---------------------------------
+
+``scripts/compare_views.py`` on the LEF abstract of release 2.0's layout
+(its views rebuilt from the 2.0 layout at commit 2f3f84d) and of release
+3.0's: 297 pins, 0 differences, the pin order in the file aside. The
+hand-off's pin table equals ``doc/pins.rst``, which has not changed since
+v2.0. The func slow Liberty differs in 1,650 of 1,694 tables by more than
+0.5 ps (largest 230.1 ps, ``ahb_hrdata[10]`` from ``clk_fab``), and input
+pin loads by up to 16.0 fF, since every cell and wire is new.
