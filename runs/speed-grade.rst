@@ -349,9 +349,10 @@ one net, with a 6 ps slower NAND2 behind it): the flow extracts for timing
 next layout, so that its 10 ps margin reaches sign-off on internal paths too.
 
 The routed netlist's own equivalence check (``make equiv-routed``) ended
-without an answer on this layout in continuous integration and in four
+without an answer on this layout in continuous integration and in five
 settings of the checker (registers free, free with copied gates allowed,
-paired, and settled), where release 2.0's passed. The copied clock gates
+paired, settled, and free with both resets named, whose hour of search ran
+out), where release 2.0's passed. The copied clock gates
 are the likely cause, as the paired run names them, but it is not shown.
 The check stays a listed miss and is left out of continuous integration.
 Sign-off's equiv (routed against synthesized netlist, register by register
