@@ -40,3 +40,5 @@ grade-5,4f4fe2f,final (release 3.0 layout),10.0,0,4.7,0,0,78739,96286,speed-grad
 signoff-12,4f4fe2f,sign-off at 709 ps (release 3.0 layout; record),61.8,0,4.3,0,0,78739,96286,speed-grade.rst
 signoff-13,4f4fe2f,sign-off at 625 ps (record; failed: power ir goals; workload at 709 ps),0.1,0,4.3,0,0,78739,96286,speed-grade.rst
 signoff-14,4f4fe2f+,sign-off at 625 ps: power ir goals again with the workload at 625 ps (record of power),,,,,,,,speed-grade.rst
+signoff-15,e6b0e5c,sign-off at 709 ps (release 3.0 run),61.8,0,4.3,0,0,78739,96286,speed-grade.rst
+signoff-16,e6b0e5c,sign-off at 625 ps (release 3.0 run),0.1,0,4.3,0,0,78739,96286,speed-grade.rst

@@ -503,3 +503,24 @@ hand-off's pin table equals ``doc/pins.rst``, which has not changed since
 v2.0. The func slow Liberty differs in 1,650 of 1,694 tables by more than
 0.5 ps (largest 230.1 ps, ``ahb_hrdata[10]`` from ``clk_fab``), and input
 pin loads by up to 16.0 fF, since every cell and wire is new.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit
+e6b0e5c (tag v3.0) with an empty ``build/``, 8 threads, from 01:55 to
+03:54 UTC (119 min), exit 0. It rebuilt grade-5's layout byte for byte (final.def
+ddee9998..., final.gds d3d5186f...). Sign-off at 709 ps (signoff-15) and at
+625 ps (signoff-16) each gave SIGNOFF PASS with the release bars, 29
+checks, goals met and record 21 of 21, with the figures of signoff-12 to
+14: setup +61.8 ps and +0.1 ps, hold +4.3 ps, power 177.4 and 201.0 mW
+(standard cells 58.04 and 65.73 mW), IR drop 0.94% and 1.07%. Every own check passed in the
+same command: SLVT 9.1%, 97.9% of flops gated, port registers at both
+corners, standard cells at full load 58.73 mW at 709 ps and 66.51 mW at
+625 ps with idle and partial load within their limits, the four-state reset
+check on RTL and netlist, scan shift through all sixteen chains, and the
+power breakdown. The hand-off and its planted faults ran on the record
+checkout, whose layout is the same byte for byte (Sign-off of release 3.0's
+layout, above).
+Continuous integration (``.ci/run``) passed on e6b0e5c before the tag, in
+29 min 50 s.
