@@ -13,7 +13,7 @@ include flow/layout.mk
 -include scripts/handoff.mk
 -include scripts/power.mk
 
-.PHONY: all rom cases model-check unit function early route-check route-check-bad equiv-routed ci signoff lock
+.PHONY: all rom cases model-check unit function early route-check route-check-bad equiv-routed ci signoff lock area-record
 
 all: layout
 
@@ -60,6 +60,12 @@ route-check-bad: $(LAYOUT_DIR)/final.odb
 	echo "final func_slow clk_dsp setup: WNS -1.0 ps, TNS -1.0 ps, 1 failing endpoints" >> build/route-bad/final_timing.txt
 	! $(route_check) --reports build/route-bad
 
+# where the area of the routed layout goes, by class, unit and region
+area-record:
+	@test -s $(LAYOUT_DIR)/final.odb || { echo "area-record: FAIL, no $(LAYOUT_DIR)/final.odb"; exit 1; }
+	@mkdir -p build/area
+	AREA_DB=$(LAYOUT_DIR)/final.odb AREA_OUT=build/area/area.txt $(PNR) scripts/area_record.tcl
+
 # the routed netlist against the RTL
 equiv-routed: $(LAYOUT_DIR)/final.odb
 	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/spey_dpc.v EQUIV_DIR=build/equiv-routed
@@ -80,7 +86,13 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_GRADE_CONFIG = signoff/spey_dpc_1600.toml
 SIGNOFF_GRADE_FLAGS ?= $(SIGNOFF_FLAGS)
 
+# The hand-off and its planted faults are built in the same checkout, and the port slack section of
+# the integration notes is written last from that hand-off, so that it names the commit.
 signoff: layout-gds layout-views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/spey_dpc
 	signoff run $(SIGNOFF_GRADE_CONFIG) $(SIGNOFF_GRADE_FLAGS) --out build/signoff/spey_dpc_1600
 	$(MAKE) -k checks
+	$(MAKE) handoff
+	$(MAKE) handoff-bad
+	$(MAKE) port-slack-table-bad
+	$(MAKE) port-slack-table

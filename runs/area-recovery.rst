@@ -1,0 +1,431 @@
+Area recovery
+=============
+
+Release 4.0 gives the processor's cost-reduced derivative a smaller
+outline with the function, the ports and both clocks of release 3.0. This
+record starts with where release 3.0's area goes, taken before the first
+run of a new outline. Its figures come from ``make area-record`` on the
+release 3.0 layout (the release run's ``final.odb`` of commit e6b0e5c,
+final.def ddee9998...), with the global route log of the same run.
+
+The routed layout of release 3.0 has a die of 360.396 x 225.450 um
+(81,251.3 um2) and a core of 356.076 x 221.130 um (78,739.1 um2). The core
+holds 819 row levels of 6,594 sites of 0.054 x 0.270 um. The rows are cut
+at the macros into 2,727 rows, which cover 41,999.9 um2 (53.34% of the
+core).
+
+You make the record with ``make area-record`` (``scripts/area_record.tcl``, run in the router with
+``AREA_DB`` set to a stage's database and ``AREA_OUT`` to the record to
+write). The global route log and the netlist before sizing are taken from
+beside the database unless ``AREA_GROUTE_LOG`` and ``AREA_REFERENCE`` name
+them. The script finds the macros by their master and builds the regions
+from the macro columns, so it runs unchanged on a later layout. It exits
+non-zero when a section cannot be made, for example with no macros, an
+incomplete congestion report or more than 10 unclassified cells.
+
+Core
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Part of the core
+     - Area (um2)
+     - Share
+   * - Macros
+     - 33,516.0
+     - 42.57%
+   * - Rows
+     - 41,999.9
+     - 53.34%
+   * - Blocked gaps
+     - 356.2
+     - 0.45%
+   * - Keep-outs and rows cut for being short
+     - 2,867.0
+     - 3.64%
+
+Macros
+~~~~~~
+
+The twelve macros are fakeram7_256x256 of 33.250 x 84.000 um (2,793.0 um2
+each), in six columns of two. The database holds no halos. The 2 um
+keep-out is made by cutting the rows, which stop 2.052 um west of the R0
+columns, 2.012 um east of the MY columns and of the last column, and
+2.142 um below the columns. No
+placement blockage is in the database, so the gaps below are blocked only
+because they hold no rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Blocked gap
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Back-to-back pair C1 and C2
+     - 0.122
+     - 169.578
+     - 20.7
+   * - Back-to-back pair C3 and C4
+     - 0.122
+     - 169.578
+     - 20.7
+   * - Between the two macros of a column (six)
+     - 33.250
+     - 1.536
+     - 51.1 each, 306.6 in all
+   * - North of the columns
+     - 199.500 in all
+     - 0.042
+     - 8.4
+   * - West of the first column
+     - 0
+     - none
+     - 0
+
+Standard cells
+~~~~~~~~~~~~~~
+
+The classes are those of the power breakdown, split further where the
+instance name or the master tells the cells apart. Clock gate enable
+buffers, scan buffers, tie cells and port buffers are separate classes
+here. The first three are in the power breakdown's combinational class
+and the port buffers are in its repair class. The cell counts agree, class
+for class and unit for unit, with the power breakdown kept with the
+release 3.0 checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Class
+     - Cells
+     - Area (um2)
+     - Share
+   * - Logic (netlist cells)
+     - 56,045
+     - 6,960.6
+     - 38.54%
+   * - Scan flops
+     - 25,350
+     - 9,279.1
+     - 51.38%
+   * - Reset synchronizer flops
+     - 5
+     - 1.9
+     - 0.01%
+   * - Clock gates, original
+     - 455
+     - 132.7
+     - 0.73%
+   * - Clock gates, copies
+     - 1,477
+     - 439.6
+     - 2.43%
+   * - Clock gate enable buffers
+     - 132
+     - 17.8
+     - 0.10%
+   * - Clock tree buffers and inverters
+     - 503
+     - 105.1
+     - 0.58%
+   * - Macro clock buffers
+     - 28
+     - 5.2
+     - 0.03%
+   * - Timing repair buffers
+     - 9,064
+     - 777.6
+     - 4.31%
+   * - Timing repair, remapped gates
+     - 988
+     - 138.5
+     - 0.77%
+   * - Hold buffers
+     - 723
+     - 57.6
+     - 0.32%
+   * - Port buffers
+     - 274
+     - 28.0
+     - 0.15%
+   * - Scan enable and scan out buffers
+     - 691
+     - 69.3
+     - 0.38%
+   * - Tie cells
+     - 111
+     - 4.9
+     - 0.03%
+   * - Spare cells and their ties
+     - 440
+     - 43.2
+     - 0.24%
+   * - **Standard cells**
+     - **96,286**
+     - **18,060.9**
+     - **100%**
+   * - Tap cells
+     - 2,886
+     - 84.2
+     -
+   * - End caps
+     - 5,454
+     - 159.0
+     -
+   * - Fill
+     - 824,737
+     - 23,695.8
+     -
+
+No decap cells are placed, and no row area is left empty: fill covers
+56.4% of the rows. Against the netlist of the floorplan stage (after scan
+replacement), 19,837 cells have another master, threshold swaps included,
+and together they grew by 166.8 um2. Logic cells grew by 137.8 um2 and scan
+flops by 35.3 um2. Cells and macros take 65.50% of the core, where the
+outline was sized for 63%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Unit
+     - Cells
+     - Area (um2)
+     - Share
+   * - Slab slices (six)
+     - 37,342
+     - 8,368.2
+     - 46.33%
+   * - Lanes (twelve)
+     - 23,922
+     - 3,232.2
+     - 17.90%
+   * - u_regs
+     - 3,595
+     - 915.4
+     - 5.07%
+   * - u_correct
+     - 5,515
+     - 882.8
+     - 4.89%
+   * - u_pair_product
+     - 4,498
+     - 683.6
+     - 3.78%
+   * - u_decide
+     - 3,759
+     - 676.1
+     - 3.74%
+   * - Top level
+     - 2,481
+     - 527.5
+     - 2.92%
+   * - u_egress
+     - 2,366
+     - 520.9
+     - 2.88%
+   * - u_rotation_table
+     - 2,308
+     - 456.2
+     - 2.53%
+   * - u_phase_gen
+     - 2,436
+     - 392.8
+     - 2.17%
+   * - u_ingress
+     - 2,090
+     - 378.8
+     - 2.10%
+   * - 21 other units, spare cells and the shared clock tree
+     - 5,974
+     - 1,026.3
+     - 5.68%
+
+The clock gate copies carry top-level names, so the unit rule puts their
+439.6 um2 under the top level.
+
+Local density
+~~~~~~~~~~~~~
+
+Density is the placed standard-cell area (without taps and fill) over the
+row area of the region. The channels run from the bottom of the columns to
+the top of the core. The band lies under the columns, and the east region
+takes the full core height east of the last column. The back-to-back gaps
+hold no rows and no cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 12 12 12 12
+
+   * - Region
+     - Rows (um2)
+     - Cells (um2)
+     - Taps (um2)
+     - Density
+     - With taps
+     - Plan
+   * - Channel A
+     - 4,404.6
+     - 1,823.5
+     - 45.8
+     - 41.4%
+     - 42.4%
+     - 60%
+   * - Channel B
+     - 4,404.6
+     - 1,848.1
+     - 45.8
+     - 42.0%
+     - 43.0%
+     - 60%
+   * - Channel C
+     - 4,404.6
+     - 2,108.9
+     - 45.8
+     - 47.9%
+     - 48.9%
+     - 60%
+   * - Band
+     - 14,488.8
+     - 6,291.8
+     - 36.7
+     - 43.4%
+     - 43.7%
+     - 60%
+   * - East region
+     - 14,297.3
+     - 5,988.6
+     - 69.1
+     - 41.9%
+     - 42.4%
+     - 60%
+
+Global routing
+~~~~~~~~~~~~~~
+
+The figures come from the global route stage's resources analysis and
+final congestion report. The M7 bundles are 118 routing obstructions over
+the full height, 116.99 um of the 360.40 um die width (32.5%). That share
+alone is larger than the 31.52% reduction reported for M7, so how the
+router counts the bundles in its derating was not worked out here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 18 14 14 12 14
+
+   * - Layer
+     - Original
+     - Derated
+     - Reduction
+     - Demand
+     - Usage
+     - Overflow
+   * - M2
+     - 1,554,099
+     - 1,107,667
+     - 28.73%
+     - 186,504
+     - 16.84%
+     - 19
+   * - M3
+     - 2,050,313
+     - 1,508,388
+     - 26.43%
+     - 480,412
+     - 31.85%
+     - 27
+   * - M4
+     - 1,633,193
+     - 1,197,064
+     - 26.70%
+     - 382,664
+     - 31.97%
+     - 29
+   * - M5
+     - 2,445,968
+     - 1,799,826
+     - 26.42%
+     - 304,517
+     - 16.92%
+     - 5
+   * - M6
+     - 1,780,690
+     - 1,201,257
+     - 32.54%
+     - 379,841
+     - 31.62%
+     - 92
+   * - M7
+     - 1,223,764
+     - 838,038
+     - 31.52%
+     - 134,541
+     - 16.05%
+     - 9
+   * - Total
+     - 10,688,027
+     - 7,652,240
+     - 28.40%
+     - 1,868,479
+     - 24.42%
+     - 181
+
+Pins
+~~~~
+
+Every signal pin stands on a die edge. On each edge the closest pins, and
+most neighbours, are 0.096 um (two tracks) apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 10 30 18 20
+
+   * - Edge
+     - Pins
+     - Layer
+     - First to last pin (um)
+     - Span (um)
+     - Edge (um)
+   * - West
+     - 68
+     - M4
+     - 45.228 to 51.660
+     - 6.432
+     - 225.450
+   * - East
+     - 103
+     - M4
+     - 87.276 to 160.236
+     - 72.960
+     - 225.450
+   * - South
+     - 124
+     - M5
+     - 14.508 to 345.900
+     - 331.392
+     - 360.396
+   * - North
+     - 0
+     -
+     -
+     -
+     - 360.396
+
+Where area could be recovered
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every region is below the plan's 60%. At 60%, the regions would need
+7,139 um2 fewer rows than they have. Most of this is in the east region
+and the band. The east region's cells would fit in 9,981 um2 of rows
+instead of 14,297 um2, about 19.5 um less width over the full core height.
+The band's cells would fit in 10,486 um2 instead of 14,489 um2, about
+13.8 um less height under the columns. The channels are fuller, and
+channel C (47.9%) has the least room. These figures come from area alone.
+They do not show that a smaller outline would still route, with M6
+already holding 92 of the 181 overflowing tracks, or that it would meet
+timing. Neither was tried.
