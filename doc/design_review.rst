@@ -371,9 +371,9 @@ G1 to G6 come from the review of the release 3.0 changes for the 1.6 GHz grade (
        (``dpc_reset_copy``) clears asynchronously too, as the plan now
        states.
      - low
-     - None in release 3.0: any change of the RTL's text draws synthesis's
-       cells anew, and the comment waits for the next RTL change. The plan
-       names both.
+     - Corrected in release 4.0, whose base layout is rebuilt anyway: the
+       comment names the reset copies too. Release 3.0 kept it, because
+       any change of the RTL's text draws synthesis's cells anew.
      - None (a comment)
    * - G10
      - No fault was shown in the registered issue terms or in the slice gate

@@ -8,7 +8,7 @@ module dpc_reset_sync (
   logic first_stage;
 
   // Clear both flops without a clock, so the reset is asserted at once, and release it through two edges.
-  // These are the only flops of the block with an asynchronous clear.
+  // Only these flops and the clock gates' reset copies (dpc_reset_copy) clear asynchronously.
   always_ff @(posedge clk or negedge async_reset_n) begin
     if (!async_reset_n) begin
       first_stage <= 1'b0;
