@@ -26,11 +26,11 @@ check_power_grid -net VSS
 save_stage final
 write_verilog -remove_cells [get_lib_cells $physical_cells] $directory/spey_dpc.v
 
-# Extract once and write it for every corner. The kit has one set of extraction rules, so the
+# Extract once and copy it for every corner. The kit has one set of extraction rules, so the
 # slow and the fast parasitics are the same.
 extract_for_timing
 foreach corner $view_corners {
-  write_spef $directory/spey_dpc_$corner.spef
+  file copy -force $directory/extraction/routed.spef $directory/spey_dpc_$corner.spef
 }
 
 # report timing, clocks and area on the extracted routes

@@ -31,7 +31,7 @@ repair_inputs := $(LAYOUT_DIR)/global.odb $(LAYOUT_PLACE)
 placed_inputs := $(LAYOUT_DIR)/repair.odb $(LAYOUT_PLACE)
 
 # Stages from the clock tree on time both modes.
-LAYOUT_TIMED := $(LAYOUT_COMMON) $(LAYOUT_SHIFT_SDC) constraints/spey_dpc_shift.sdc
+LAYOUT_TIMED := $(LAYOUT_COMMON) $(LAYOUT_SHIFT_SDC) constraints/spey_dpc_shift.sdc flow/extract.tcl
 cts_inputs := $(LAYOUT_DIR)/placed.odb flow/cts.tcl flow/scan_restitch.tcl $(LAYOUT_TIMED)
 groute_inputs := $(LAYOUT_DIR)/cts.odb flow/route.tcl $(LAYOUT_TIMED)
 route_inputs := $(LAYOUT_DIR)/groute.odb flow/route.tcl $(LAYOUT_TIMED)

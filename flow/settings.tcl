@@ -21,13 +21,14 @@ set dont_use {
 }
 
 # floorplan
-# The outline was fixed at RTL freeze, from 63% utilization at 1.6:1 over the synthesized area.
-set die_size {360.396 225.450}
+# Release 4.0's outline of 71,876 um2 at 1.6:1, sized from release 3.0's region densities (41 to
+# 48% against a target of 60%). Release 3.0 had 360.396 x 225.450 um and 30 um channels at 63%.
+set die_size {339.120 211.950}
 set core_margin 2.16
-set utilization 0.63
+set utilization 0.72
 set utilization_tolerance 0.01
 set aspect_ratio 1.6
-set channel_width 30.0
+set channel_width 28.0
 set bank_gap 1.5
 set column_orientations {MY R0 MY R0 MY R0}
 # A macro's slice and bank are the first two numbers in its name.
@@ -452,20 +453,29 @@ proc report_clock_slews {stage} {
   puts [format "%s clock slew %s: %.1f ps at %s" $stage $scene $worst $worst_pin]
 }
 
-# Extract the routed wires for the timer. The rules hold no via resistance, so the cut layers take
-# the platform's estimate values, as the sign-off extraction does.
+# Extract the routed wires for the timer exactly as sign-off does: the same extractor, rules, model,
+# cut resistances and couplings, run on the stage's DEF in a session of its own. The router's own
+# extraction for timing read up to 10 ps more setup slack than sign-off at 625 ps.
+set extract_script [file join [file dirname [file normalize [info script]]] extract.tcl]
+
 proc extract_for_timing {} {
-  global platform
-  set tech [[ord::get_db] getTech]
-  set rc [open $platform/setRC.tcl]
-  foreach line [split [read $rc] \n] {
-    if {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> via kilohms]} {
-      [$tech findLayer $via] setResistance [expr {$kilohms * 1000.0}]
-    }
+  global platform tech_lef cell_lefs macro_lef extract_script
+  set folder $::env(LAYOUT_DIR)/extraction
+  file mkdir $folder
+  write_def $folder/routed.def
+  set ::env(EXTRACT_TECH_LEF) $tech_lef
+  set ::env(EXTRACT_CELL_LEFS) [concat $cell_lefs [list $macro_lef]]
+  set ::env(EXTRACT_PLATFORM) $platform
+  set ::env(EXTRACT_DEF) $folder/routed.def
+  set ::env(EXTRACT_SPEF) $folder/routed.spef
+  file delete $folder/routed.spef
+  set extractor [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+  exec $extractor -no_splash -no_init -threads 1 -exit $extract_script > $folder/extract.log 2>@1
+  if {![file exists $folder/routed.spef]} {
+    error "extraction wrote no parasitics, see $folder/extract.log"
   }
-  close $rc
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-  budgets_from_mean_arrival {extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing}
+  read_spef $folder/routed.spef
+  budgets_from_mean_arrival [list read_spef $folder/routed.spef]
 }
 
 # estimate the wires of the placement or of the global routes for the timer

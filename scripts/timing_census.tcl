@@ -16,9 +16,11 @@ set_wire_rc -clock -layer $clock_wire_layer
 set scene [lindex $timing_scenes 0]_slow
 if {[info exists ::env(CENSUS_SPEF)] && $::env(CENSUS_SPEF) ne ""} {
   # The port budgets count from the mean arrival with these wires, so the constraints are read again.
-  read_spef -corner $scene $::env(CENSUS_SPEF)
+  # Every corner takes the file, as in the flow and in sign-off: read for the slow corner alone, the
+  # budgets counted from a register that the other corners saw without wires.
+  read_spef $::env(CENSUS_SPEF)
   read_mode_constraints
-  read_spef -corner $scene $::env(CENSUS_SPEF)
+  read_spef $::env(CENSUS_SPEF)
 } elseif {[info exists ::env(CENSUS_PARASITICS)] && $::env(CENSUS_PARASITICS) eq "global_route"} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
   global_route -allow_congestion
