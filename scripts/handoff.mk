@@ -33,7 +33,8 @@ HANDOFF_SDCS = $(HANDOFF_VIEWS:%=spey_dpc_%.sdc)
 HANDOFF_SLACKS = $(HANDOFF_VIEWS:%=port_slack_%.txt)
 HANDOFF_COPIES = spey_dpc.gds spey_dpc.lef $(HANDOFF_LIBS) $(HANDOFF_CORNERS:%=spey_dpc_%.spef)
 HANDOFF_POWER = power_full.txt power_idle.txt power_partial.txt
-HANDOFF_FILES = $(HANDOFF_COPIES) spey_dpc.v spey_dpc_pwr.v $(HANDOFF_SDCS) $(HANDOFF_POWER) clock_insertion.txt \
+HANDOFF_POWER_GRADE = $(HANDOFF_POWER:power_%=power_1600_%)
+HANDOFF_FILES = $(HANDOFF_COPIES) spey_dpc.v spey_dpc_pwr.v $(HANDOFF_SDCS) $(HANDOFF_POWER) $(HANDOFF_POWER_GRADE) clock_insertion.txt \
   spey_dpc_pins.rst check_views.txt $(HANDOFF_SLACKS)
 
 .PHONY: handoff handoff-files handoff-bad handoff-bad-views view-diff port-slack-table port-slack-table-bad
@@ -41,7 +42,14 @@ HANDOFF_FILES = $(HANDOFF_COPIES) spey_dpc.v spey_dpc_pwr.v $(HANDOFF_SDCS) $(HA
 # The layout is made first. A second make then reads the final DEF, which the power runs need
 # and which a clean checkout does not have when make starts.
 handoff: layout-gds layout-views
+	@$(MAKE) --no-print-directory check-power-1600 CHECK_DEF=$(LAYOUT_DIR)/final.def
 	@$(MAKE) --no-print-directory handoff-files CHECK_DEF=$(LAYOUT_DIR)/final.def
+
+# the 1.6 GHz grade's power reports, from the same runs at 625 ps
+$(HANDOFF_POWER_GRADE:%=$(HANDOFF_DIR)/%): $(HANDOFF_DIR)/power_1600_%: $(CHECK_DIR)/power_1600/power_%
+	@mkdir -p $(@D)
+	cp $< $@.new
+	@mv $@.new $@
 
 handoff-files: $(HANDOFF_DIR)/MANIFEST.tsv
 
@@ -226,6 +234,7 @@ $(HANDOFF_DIR)/MANIFEST.tsv: $(HANDOFF_FILES:%=$(HANDOFF_DIR)/%) scripts/handoff
 	  "power_full.txt=+test=workload on $(CHECK_NETLIST), $(LAYOUT_DIR)/final.odb with spey_dpc_typical.spef, scripts/handoff_power.tcl and .py" \
 	  "power_idle.txt=+test=idle on $(CHECK_NETLIST), $(LAYOUT_DIR)/final.odb with spey_dpc_typical.spef, scripts/handoff_power.tcl and .py" \
 	  "power_partial.txt=+test=quarter on $(CHECK_NETLIST), $(LAYOUT_DIR)/final.odb with spey_dpc_typical.spef, scripts/handoff_power.tcl and .py" \
+	  $(foreach run,full=workload idle=idle partial=quarter,"power_1600_$(firstword $(subst =, ,$(run))).txt=+test=$(lastword $(subst =, ,$(run))) +period_ns=0.625 on $(CHECK_NETLIST), $(LAYOUT_DIR)/final.odb with spey_dpc_typical.spef, scripts/handoff_power.tcl and .py") \
 	  "clock_insertion.txt=$(LAYOUT_DIR)/final.odb with the slow and fast parasitics, scripts/clock_insertion.tcl" \
 	  "spey_dpc_pins.rst=$(LAYOUT_DIR)/final.def, scripts/pin_table.py" \
 	  "check_views.txt=scripts/check_views.py"

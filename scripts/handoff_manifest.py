@@ -10,6 +10,8 @@ import sys
 
 # a file of one mode and corner: views, hand-off constraints, port slacks
 MODE_FILE = re.compile(r'^(?:spey_dpc|port_slack)_(\w+)_(slow|typical|fast)\.(lib|sdc|txt)$')
+# a power report of the main mode at one clock
+POWER_FILE = re.compile(r'^power_(?:(\d+)_)?(full|idle|partial)\.txt$')
 
 
 def fail(message):
@@ -41,9 +43,13 @@ def digest(path):
 def mode_of(name, modes):
     # Files of no mode serve every mode and clock.
     match = MODE_FILE.match(name)
-    if match is None:
+    power = POWER_FILE.match(name)
+    if power is not None:
+        mode = f'{power.group(1)}_func' if power.group(1) else 'func'
+    elif match is None:
         return 'all', 'all'
-    mode = match.group(1)
+    else:
+        mode = match.group(1)
     if mode not in modes:
         fail(f'{name} is of mode {mode}, which is not among {sorted(modes)}')
     return mode, modes[mode]
