@@ -3,7 +3,7 @@
 # A port register whose clock arrives more than port_skew_target ps after its clock's mean at the
 # slow corner gets the buffer with the slowest output edge on its clock path one size up. The
 # extracted routes put the west port registers about 10 ps later than the tree's estimate did.
-set port_skew_target [expr {$port_register_skew - 8.0}]
+set port_skew_target [expr {$port_register_skew - 10.0}]
 set port_skew_passes 3
 set skew_scene [lindex $timing_scenes 0]_slow
 set_mode [lindex $timing_scenes 0]
