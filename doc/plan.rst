@@ -643,28 +643,75 @@ Timing repair may size a flop up to SDFHx2 only.
 Floorplan
 ---------
 
-The outline was fixed at RTL freeze: a die of 360.396 x 225.450 um and a
-core of 356.076 x 221.130 um, set as figures in the layout settings. The
-floorplan check fails when a built outline differs from them, so a later
-RTL change cannot move it. The figures below record where the outline came
-from, first as the planning estimate and then from the synthesis at freeze.
+Release 4.0 has a smaller outline than release 3.0, for the processor's
+cost-reduced derivative, with the same ports on the same edges in the same
+order. The die is 339.120 x 211.950 um (71,876.5 um2, 1.6 to 1, 785 rows
+and 6,280 sites) and the core 334.800 x 207.630 um (69,514.5 um2). The
+outline is set as figures in the layout settings, and the floorplan check
+fails when a built outline differs from them. The figures below record
+where the outline came from, first at RTL freeze and then from the area of
+release 3.0.
 
 Core size
 ~~~~~~~~~
 
 About 15,000 um2 of standard cells (scan flops included) and twelve macros
 of 33.25 x 84 um (33,516 um2) make 48,516 um2. At the starting utilization
-of 63% the core is 77,010 um2. The outline adds a margin of 2.16 um (eight
-rows) on each side and is 1.6 to 1 wide, so the core is about
-352.3 x 218.6 um and the outline about 356.6 x 222.9 um. Utilization is
-standard cells and macros over the core, taken on the netlist after scan
-replacement and before placement buffering.
+of 63% the core is 77,010 um2. At freeze the synthesized netlist held
+16,092.5 um2 of standard cells after scan replacement, and the floorplan
+script sized the core for 63% at 1.6 to 1, which gave the die of
+360.396 x 225.450 um (81,251 um2) of releases 1.0 to 3.0 (run place-3 in
+``runs/``).
 
-At freeze the synthesized netlist held 16,092.5 um2 of standard cells after
-scan replacement. The floorplan script then sized the core for 63% at 1.6 to
-1, rounded to whole rows and sites, which gave the core of
-356.076 x 221.130 um (78,739 um2) and the die above (run place-3 in
-``runs/``). These are the figures that the settings now hold.
+Release 3.0's routed layout (Area recovery in ``runs/``) placed
+18,061 um2 of standard cells. Every region stayed below the 60% that this
+plan aims at: the channels held 41 to 48%, the band 43% and the east
+region 42%, and global routing used 24% of the tracks. Release 4.0 takes
+the difference out of the band's height and the east region's width, and
+narrows the channels from 30 to 28 um. With the columns against the north
+edge, the band loses 13.5 um of height, and the east region gains back the
+6 um of the channels. Taking release 3.0's cell area of each region into
+the new rows gives these expected densities.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 21 21
+
+   * - Region
+     - Release 3.0 size
+     - Release 4.0 size
+     - Density at 3.0
+     - Expected at 4.0
+   * - Channel A
+     - 30 um
+     - 28 um
+     - 41.4%
+     - 45%
+   * - Channel B
+     - 30 um
+     - 28 um
+     - 42.0%
+     - 46%
+   * - Channel C
+     - 30 um
+     - 28 um
+     - 47.9%
+     - 52%
+   * - Band
+     - 51.6 um
+     - 38.1 um
+     - 43.4%
+     - 61%
+   * - East region
+     - 66.2 um
+     - 51.1 um
+     - 41.9%
+     - 59%
+
+Cells after scan replacement and macros take about 72% of the new core
+(63% in release 3.0), and the rows about 54%. Utilization is standard cells
+and macros over the core, taken on the netlist after scan replacement and
+before placement buffering.
 
 Regions
 ~~~~~~~
@@ -685,46 +732,48 @@ that holds the logic of both slices. From west to east:
      - 33.25 um
      - Slice 0, pins east.
    * - Channel A
-     - 30 um
+     - 28 um
      - Logic of slices 0 and 1.
    * - C1 (R0), C2 (MY)
      - 66.622 um
      - Slices 1 and 2, back to back, 0.122 um apart.
    * - Channel B
-     - 30 um
+     - 28 um
      - Logic of slices 2 and 3.
    * - C3 (R0), C4 (MY)
      - 66.622 um
      - Slices 3 and 4, back to back, 0.122 um apart.
    * - Channel C
-     - 30 um
+     - 28 um
      - Logic of slices 4 and 5.
    * - C5 (R0)
      - 33.25 um
      - Slice 5, pins west.
    * - East region
-     - about 66.2 um
+     - about 51.1 um
      - Central operand select, pair product, phase generator, lanes stacked
        north to south, decision, rotation table, correction, egress.
    * - Band
-     - about 47 um tall
+     - about 38.1 um tall
      - Under the columns. Ingress and row assembly at the west end,
        write-data distribution, pair sequencer, register file and pair
        table toward the east end.
 
-In the planning estimate, six columns take 199.5 um and three channels
-90 um, 289.5 um in all, which leaves 352.3 - 289.5 = 62.8 um for the east
-region, and the band is 218.6 - 169.5 = 49.1 um less the 2 um keep-out under
-the columns. In the fixed core the columns, channels and back-to-back gaps
-end 292.0 um from the west edge, which leaves about 66.2 um for the east
-region, and the band is 51.6 um tall less the keep-out.
+The columns, channels and back-to-back gaps end about 283.7 um from the
+west edge of the core, which leaves about 51.1 um for the east region, and
+the band is 207.630 - 169.5 = 38.1 um tall less the 2 um keep-out under the
+columns.
 
 The channel width follows from the slice logic. A slice holds about 2,370
 scan flops (two buffer halves of 1,024, a 256-bit row register, candidates)
-at 0.36 um2 each, about 4,000 two-input select cells of 0.13 um2 for its
-candidates, and its bank selects, about 1,500 um2 in all (estimate). Two
-slices at a placement density of 60% along 169.5 um need
-3,000 / (0.6 x 169.5) = 29.5 um, so a channel is 30 um between macro edges.
+and about 4,000 two-input select cells for its candidates and its bank
+selects. The planning estimate of 1,500 um2 a slice asked for 30 um. In
+release 3.0 the busiest channel (C) held 2,109 um2 for two slices, which at
+60% along 169.5 um needs 20.7 um of rows, or 24.8 um between macro edges
+with the keep-outs. The channels are 28 um, which leaves channel C near
+52%, because the tightest spot of release 3.0's global routing (103% of
+what detailed routing can fill) lay in channel C beside the pins of C5,
+where the macro buses turn from M4 into the channel.
 
 Back-to-back columns stand apart by the spacing that the router asks
 between their obstructions. The macro's LEF obstructs M1 to M4 over its
@@ -743,7 +792,7 @@ back-to-back macro columns).
 
 Rows beside a macro shorter than 14 um get no tap cells from the kit's tap
 placement. Any gap between macros is therefore either at least 14 um of
-rows or covered by a placement blockage. The channels pass with 26 um of rows
+rows or covered by a placement blockage. The channels pass with 24 um of rows
 inside 2 um keep-outs. The back-to-back pairs, the 1.5 um gap between the
 two macros of a column and the strip west of C0 are blocked.
 
@@ -786,7 +835,14 @@ Pins
 West and east pins are on M4 and south pins on M5. No signal pin uses M7.
 From release 2.0 the layout places every signal pin from the committed pin
 table (``doc/pins.rst``), so that a new base layout keeps the boundary of
-release 1.1.
+release 1.1. For release 4.0 ``scripts/move_pins.py`` wrote the table from
+release 3.0's, and only positions move. The west pins keep their distance
+from the north edge, so they stay in the band below C0 (down 13.536 um).
+The east pins keep the middle of their span at the same share of the edge
+(down 7.392 um). The south groups keep their pitch and order, each moved to
+its scaled place along the 339.120 um edge or one micron after the group
+before it. Every move is a whole number of 0.096 um steps, so the pins stay
+on their tracks, and no pin comes within 5 um of a corner.
 
 Spare cells
 ~~~~~~~~~~~
@@ -806,7 +862,7 @@ M7 bundles and power grid
 Signals route on M1 to M7. The top reserves one M7 track in three for its
 buses, as bundles of 16 tracks in every 48. At the 0.064 um pitch a period
 is 3.072 um, a bundle 1.024 um and the span between bundles 2.048 um, and
-about 117 bundles cross the outline, the last one cut by the east edge. The
+about 111 bundles cross the outline of release 4.0, the last one cut by the east edge. The
 block keeps the kit's M7 track grid, with track k at x = 0.016 + 0.064k from
 the west edge, and the floorplan script blocks tracks 48n to 48n + 15 for
 routing. The exact rule is in Integration
@@ -828,7 +884,11 @@ of every 96 M7 tracks (55%). The top's M8 straps (VDD and VSS alternating every
 at those crossings, so no point of an M7 strap is more than 7.68 um from a
 feed of its net. Each SRAM is charged 6 mW (the estimate for one access per
 cycle), more than the design's one access in eight cycles draws.
-The 2% limit is this block's drop from the feed points.
+The 2% limit is this block's drop from the feed points. Release 4.0 keeps the grid's
+pitches and widths on the smaller outline, so each strap serves the same
+area, but the same power sits in about 40% more cells per unit of row area.
+Release 3.0 dropped 0.96% (VDD) and 1.07% (VSS) at 625 ps, so release 4.0
+is expected at about 1.5% at most, within the limit.
 
 Clock tree
 ~~~~~~~~~~
@@ -878,6 +938,16 @@ Port budgets
 
 Left inside is the period less the outside delay and the setup uncertainty.
 The same outside delays apply in the ``shift`` mode, against 5 ns.
+
+The smaller outline of release 4.0 shortens every port's distance to its
+registers. The ingress port registers sit in the band's west end, which
+now lies 13.5 um lower beside pins that moved with it, and the egress
+registers sit in an east region 15 um narrower. The farthest west and east
+port paths of release 3.0 kept 7 to 34 ps of setup slack at 625 ps and the
+SS corner (Speed grade in ``runs/``), with wire a small part of their
+delay, so the budgets above stand unchanged at both clocks. Hold at the FF
+corner depends on the clock tree, not on these distances, and the flow
+repairs it with its 8 ps margin as before.
 
 Verification
 ------------
