@@ -26,3 +26,8 @@ max = 58.3
 [[goal]]
 figure = "power_mw"
 max = 177.7
+
+# Release 4.0's outline: at most 72,000 um2 (release 3.0: 81,251 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 72000

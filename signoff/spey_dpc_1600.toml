@@ -30,3 +30,8 @@ max = 66.1
 [[goal]]
 figure = "power_mw"
 max = 201.6
+
+# Release 4.0's outline: at most 72,000 um2 (release 3.0: 81,251 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 72000
