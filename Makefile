@@ -71,11 +71,22 @@ equiv-routed: $(LAYOUT_DIR)/final.odb
 	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/spey_dpc.v EQUIV_DIR=build/equiv-routed
 
 # what continuous integration runs
-# The routed netlist's proof against the RTL (equiv-routed) ends without an answer since the tree
-# builder copies clock gates, in every mode of the checker that was tried, so it stays a listed miss
-# outside this list. Sign-off's equiv and rtl checks prove the routed netlist against the
-# synthesized one and against the RTL.
-ci: model-check unit bench-four-state function synth equiv layout layout-check layout-check-bad early layout-final route-check route-check-bad
+# The simulations need no layout, so they run beside synthesis and the layout, each line of a chain
+# and each target's time marked with its name.
+CI_CHECKS = model-check unit bench-four-state function
+CI_LAYOUT = synth equiv layout layout-check layout-check-bad early layout-final route-check route-check-bad
+
+ci:
+	@$(MAKE) --no-print-directory -j2 ci-checks ci-layout
+
+ci-checks ci-layout: ci-%:
+	@set -o pipefail; for target in $(CI_$(shell echo $* | tr a-z A-Z)); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory -j1 $$target 2>&1 | sed -u "s/^/[$$target] /" || exit 1; \
+	  echo "ci: $$target took $$(( $$(date +%s) - start )) s"; \
+	done
+
+.PHONY: ci-checks ci-layout
 
 # the whole sign-off on a clean build, then the project's own checks
 # A release gives SIGNOFF_FLAGS=--release, so that the same run also meets the release bars.
