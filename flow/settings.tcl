@@ -462,17 +462,27 @@ proc extract_for_timing {} {
   global platform tech_lef cell_lefs macro_lef extract_script
   set folder $::env(LAYOUT_DIR)/extraction
   file mkdir $folder
-  write_def $folder/routed.def
-  set ::env(EXTRACT_TECH_LEF) $tech_lef
-  set ::env(EXTRACT_CELL_LEFS) [concat $cell_lefs [list $macro_lef]]
-  set ::env(EXTRACT_PLATFORM) $platform
-  set ::env(EXTRACT_DEF) $folder/routed.def
-  set ::env(EXTRACT_SPEF) $folder/routed.spef
-  file delete $folder/routed.spef
-  set extractor [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
-  exec $extractor -no_splash -no_init -threads 1 -exit $extract_script > $folder/extract.log 2>@1
-  if {![file exists $folder/routed.spef]} {
-    error "extraction wrote no parasitics, see $folder/extract.log"
+  write_def $folder/current.def
+
+  # The next stage opens on the design that the last one extracted, so an equal DEF keeps its file.
+  if {[file exists $folder/routed.spef] && [file exists $folder/routed.def]
+      && [catch {exec cmp -s $folder/current.def $folder/routed.def}] == 0} {
+    puts "extraction: the design is the one last extracted, its parasitics stand"
+    file delete $folder/current.def
+  } else {
+    file rename -force $folder/current.def $folder/routed.def
+    set ::env(EXTRACT_TECH_LEF) $tech_lef
+    set ::env(EXTRACT_CELL_LEFS) [concat $cell_lefs [list $macro_lef]]
+    set ::env(EXTRACT_PLATFORM) $platform
+    set ::env(EXTRACT_DEF) $folder/routed.def
+    set ::env(EXTRACT_SPEF) $folder/routed.spef.new
+    file delete $folder/routed.spef $folder/routed.spef.new
+    set extractor [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+    exec $extractor -no_splash -no_init -threads 1 -exit $extract_script > $folder/extract.log 2>@1
+    if {![file exists $folder/routed.spef.new]} {
+      error "extraction wrote no parasitics, see $folder/extract.log"
+    }
+    file rename $folder/routed.spef.new $folder/routed.spef
   }
   read_spef $folder/routed.spef
   budgets_from_mean_arrival [list read_spef $folder/routed.spef]
