@@ -708,8 +708,9 @@ the new rows gives these expected densities.
      - 41.9%
      - 59%
 
-Cells after scan replacement and macros take about 72% of the new core
-(63% in release 3.0), and the rows about 54%. Utilization is standard cells
+Cells after scan replacement and macros take 71.8% of the new core at the
+floorplan stage (63.4% in release 3.0), and release 3.0's placed cells
+would fill about 55% of the new rows. Utilization is standard cells
 and macros over the core, taken on the netlist after scan replacement and
 before placement buffering.
 
@@ -767,10 +768,12 @@ columns.
 The channel width follows from the slice logic. A slice holds about 2,370
 scan flops (two buffer halves of 1,024, a 256-bit row register, candidates)
 and about 4,000 two-input select cells for its candidates and its bank
-selects. The planning estimate of 1,500 um2 a slice asked for 30 um. In
+selects. The planning estimate of 1,500 um2 a slice needed 29.5 um of rows
+at 60% along 169.5 um, which was rounded to a 30 um channel. In
 release 3.0 the busiest channel (C) held 2,109 um2 for two slices, which at
 60% along 169.5 um needs 20.7 um of rows, or 24.8 um between macro edges
-with the keep-outs. The channels are 28 um, which leaves channel C near
+with the keep-outs. The channels are 28 um (28.04 um on the site grid),
+which leaves channel C near
 52%, because the tightest spot of release 3.0's global routing (103% of
 what detailed routing can fill) lay in channel C beside the pins of C5,
 where the macro buses turn from M4 into the channel.
@@ -862,7 +865,7 @@ M7 bundles and power grid
 Signals route on M1 to M7. The top reserves one M7 track in three for its
 buses, as bundles of 16 tracks in every 48. At the 0.064 um pitch a period
 is 3.072 um, a bundle 1.024 um and the span between bundles 2.048 um, and
-about 111 bundles cross the outline of release 4.0, the last one cut by the east edge. The
+111 bundles cross the outline of release 4.0, all of them whole, with three signal tracks east of the last (release 3.0's last bundle was cut by the east edge). The
 block keeps the kit's M7 track grid, with track k at x = 0.016 + 0.064k from
 the west edge, and the floorplan script blocks tracks 48n to 48n + 15 for
 routing. The exact rule is in Integration
@@ -939,15 +942,20 @@ Port budgets
 Left inside is the period less the outside delay and the setup uncertainty.
 The same outside delays apply in the ``shift`` mode, against 5 ns.
 
-The smaller outline of release 4.0 shortens every port's distance to its
-registers. The ingress port registers sit in the band's west end, which
-now lies 13.5 um lower beside pins that moved with it, and the egress
-registers sit in an east region 15 um narrower. The farthest west and east
-port paths of release 3.0 kept 7 to 34 ps of setup slack at 625 ps and the
-SS corner (Speed grade in ``runs/``), with wire a small part of their
-delay, so the budgets above stand unchanged at both clocks. Hold at the FF
-corner depends on the clock tree, not on these distances, and the flow
-repairs it with its 8 ps margin as before.
+At the 1.6 GHz grade's 625 ps the same outside delays leave 319 ps inside
+on the west edge and 249 ps on the east edge, so about 126 ps remain for the
+east wire after clock to output, buffer and skew.
+
+Release 4.0 moves the west pins down with the band, so the distance from
+the west pins to the ingress port registers is that of release 3.0, and the
+east region is 15 um narrower, so the egress registers sit nearer their
+pins. The farthest port paths of release 3.0 kept 7 to 34 ps of setup
+slack at 625 ps and the SS corner, and their slack depends more on the
+clock's arrival at the port registers and on their skew than on wire. The
+tree is built again for the new outline, so the budgets are judged again
+on the routed layout: setup at SS and hold at FF on every port at both
+clocks, port-register skew, and the clock insertion that the top's timing
+model carries.
 
 Verification
 ------------
