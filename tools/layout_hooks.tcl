@@ -6,10 +6,12 @@
 # is given at the tree, at global route and in the ECO.
 set hold_repair_options {-hold_missed_only}
 
-# The unit and slab gates sit at the root of branches of up to 2,400 flops, so their clock came
-# 250 ps before the flops that launch their enables, and at 625 ps those enable paths missed by up
-# to 57 ps after the tree. Copies of a gate near each group of its flops take their clock later.
-set clock_tree_options {-clone_clock_gates}
+# Release 3.0 let the tree builder copy clock gates (-clone_clock_gates), because on its outline
+# the enable paths of the unit and slab gates missed by up to 57 ps at 625 ps after the tree. On
+# release 4.0's outline the layout without copies closed at +5.5 ps after routing (with copies
+# +10.0 ps) and with 570 um2 less standard-cell area, and its routed netlist is provable against
+# the RTL, so no gate is copied.
+set clock_tree_options {}
 
 # A repair that leaves the clock missed goes on to close the ends within reach, not only the worst.
 set repair_settings {-close_reachable 1}
