@@ -72,9 +72,9 @@ equiv-routed: $(LAYOUT_DIR)/final.odb
 
 # what continuous integration runs
 # The simulations need no layout, so they run beside synthesis and the layout, each line of a chain
-# and each target's time marked with its name.
+# and each target's time marked with its name. The routed netlist's proof against the RTL ends it.
 CI_CHECKS = model-check unit bench-four-state function
-CI_LAYOUT = synth equiv layout layout-check layout-check-bad early layout-final route-check route-check-bad
+CI_LAYOUT = synth equiv layout layout-check layout-check-bad early layout-final route-check route-check-bad equiv-routed
 
 ci:
 	@$(MAKE) --no-print-directory -j2 ci-checks ci-layout
