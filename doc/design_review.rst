@@ -5,6 +5,7 @@ Each row is a fault shown by working a concrete case through the plan, with the 
 R1 to R11 come from the first reading of the requirements and the plan, S1 to S4 from a second reading of the fixed plan, R12 from a layout run, and C1 to C6 from the closure of the first signed-off layout.
 E1 to E4 come from the review of the release 1.1 change (decision ties to the fold nearest zero), which worked tie, reset and drain cases through the specification, the patch and the ECO plan and showed no fault: E1 lists the cases it worked, and E2 to E4 are weaknesses that it found without a failing case.
 G1 to G6 come from the review of the release 3.0 changes for the 1.6 GHz grade (the east port register with a skid entry, and the clock gates' own copies of the reset and the flush). G1 and G2 are faults shown with a failing case, G3 to G5 weaknesses without one, and G6 lists the cases worked without a fault. G7 to G10 come from a second review, of the correction sequencer's registered issue terms and the slab slice gates' enable. It showed no fault in function: G7 to G9 are weaknesses, and G10 lists the cases worked.
+H1 to H10 come from the review of release 4.0's smaller outline, by a reviewer who had only the plan, Interface and the new pin table. H1 and H2 are faults in the plan's reasoning, H3 to H6 and H9 to H10 weaknesses, H7 and H8 wrong or loose figures in the plan. The cases checked without a fault are in the run record (Area recovery).
 
 .. list-table::
    :header-rows: 1
@@ -410,3 +411,79 @@ G1 to G6 come from the review of the release 3.0 changes for the 1.6 GHz grade (
      - None needed.
      - correction sequencer comparison bench in both simulators, bench in
        both simulators
+   * - H1
+     - The plan narrowed the channels to 28 um while naming release 3.0's
+       tightest global-routing spot (103%, channel C) as the reason to keep
+       them wide. At the same demand that spot comes to about 110%.
+     - high
+     - Kept at 28 um and judged at global route before routing: run fp-1
+       read 106% at its tightest spot, in channel A, over 0.5% of the die,
+       and 2,063 tracks over the adjusted capacity, each edge with free
+       tracks; run fp-2 108% and 1,066 tracks. Detailed routing of both
+       ended with 0 markers.
+     - runs fp-1 and fp-2 (global route, router markers), sign-off drc and
+       routing
+   * - H2
+     - The port budget table held only at 709 ps, and the west pins moved
+       with the band, so the west distance did not shrink. At 625 ps 319 ps
+       (west) and 249 ps (east) are left inside, and the slack of release
+       3.0's port paths rested on the clock tree more than on wire.
+     - high
+     - The plan gives the 625 ps budgets and judges them again on the routed
+       layout.
+     - sign-off setup and hold on every port at both clocks, the hand-off's
+       port slack tables
+   * - H3
+     - A new tree changes the port registers' clock arrival, which the top's
+       timing model carries, and the SRAM clock offset that covers the
+       macro's 50 ps hold.
+     - medium
+     - None in the plan. The flow reports each SRAM's clock offset and
+       hold at both corners, and the hand-off gives the clock insertion.
+     - sign-off hold at FF (SRAM inputs included), the hand-off's
+       clock_insertion.txt, Integration notes
+   * - H4
+     - The band was planned at 61% against the plan's 60%.
+     - medium
+     - None: measured on the routed layout by the area record.
+     - ``make area-record`` on runs fp-1 and fp-2
+   * - H5
+     - The IR estimate of about 1.5% is a first-order scaling, with 0.5% to
+       the limit.
+     - medium
+     - None: sign-off's static IR at both clocks decides.
+     - sign-off ir at 709 and 625 ps
+   * - H6
+     - The last odd-span M7 strap (x = 336.640 to 337.184 um) crosses the
+       core's east edge at 336.960 um. Dropped, it would leave one net
+       12.3 um from the edge.
+     - medium
+     - None needed: the grid keeps the strap whole inside the die. The
+       routed layout has 55 M7 straps, the last VSS at 336.912 um.
+     - the pin table of the routed layout (supply pins), sign-off ir
+   * - H7
+     - The plan said that the last M7 bundle is cut by the east edge, which
+       was true of release 3.0 only. All 111 bundles of release 4.0 are
+       whole.
+     - low
+     - Text corrected.
+     - the views check's bundle rule on the hand-off LEF
+   * - H8
+     - Small figures of the plan differed from its inputs: utilization,
+       row share, the channel width on the site grid, and the derivation of
+       the 30 um channel.
+     - low
+     - Text corrected to the floorplan stage's figures (71.8%, 28.04 um).
+     - the floorplan check (outline, utilization)
+   * - H9
+     - Seventeen AHB pins lie about 37 um east of the band's end, where the
+       register file sits. They meet the plan's east-half rule.
+     - low
+     - None: the AHB budget is 1,040 ps.
+     - sign-off setup on clk_fab ports
+   * - H10
+     - A spare group's grid column could fall beside the blocked gap
+       between C3 and C4.
+     - low
+     - None needed: spare groups move off the macros to the nearer side.
+     - the floorplan check (40 groups, each complete, inside the core)
