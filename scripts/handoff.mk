@@ -37,7 +37,7 @@ HANDOFF_POWER_GRADE = $(HANDOFF_POWER:power_%=power_1600_%)
 HANDOFF_FILES = $(HANDOFF_COPIES) spey_dpc.v spey_dpc_pwr.v $(HANDOFF_SDCS) $(HANDOFF_POWER) $(HANDOFF_POWER_GRADE) clock_insertion.txt \
   spey_dpc_pins.rst check_views.txt $(HANDOFF_SLACKS)
 
-.PHONY: handoff handoff-files handoff-bad handoff-bad-views view-diff port-slack-table port-slack-table-bad
+.PHONY: handoff handoff-files handoff-bad handoff-bad-views view-diff pin-moves port-slack-table port-slack-table-bad
 
 # The layout is made first. A second make then reads the final DEF, which the power runs need
 # and which a clean checkout does not have when make starts.
@@ -315,6 +315,15 @@ port-slack-table-bad:
 
 # this hand-off's abstract and timing views against an earlier release's hand-off, for the integration notes
 VIEW_BASE ?=
+
+# moves of the signal pins against an earlier release's LEF abstract, for the integration notes; it
+# fails where a name, direction, edge, layer or the order along an edge changed
+PIN_MOVES_DOC = doc/pin_moves.rst
+
+pin-moves:
+	@test -n "$(VIEW_BASE)" || { echo "pin-moves: FAIL, give VIEW_BASE, the folder of the earlier hand-off"; exit 1; }
+	@test -s $(HANDOFF_DIR)/spey_dpc.lef || { echo "pin-moves: FAIL, no hand-off, run make handoff"; exit 1; }
+	$(PYTHON) scripts/lef_pin_moves.py --old $(VIEW_BASE)/spey_dpc.lef --new $(HANDOFF_DIR)/spey_dpc.lef --out $(PIN_MOVES_DOC)
 
 view-diff:
 	@test -n "$(VIEW_BASE)" || { echo "view-diff: FAIL, give VIEW_BASE, the folder of the earlier hand-off"; exit 1; }
