@@ -429,3 +429,167 @@ channel C (47.9%) has the least room. These figures come from area alone.
 They do not show that a smaller outline would still route, with M6
 already holding 92 of the 181 overflowing tracks, or that it would meet
 timing. Neither was tried.
+
+The record script was seen to fail on three bad inputs: a copy of the
+database with the macros removed ("no block instances"), a global route log
+cut inside its congestion report, and raw tables with 8,614 repair buffers
+renamed to an unknown prefix ("8614 cells are unclassified").
+
+Fixes of release 3.0's hand-off
+-------------------------------
+
+Routed netlist against the RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The equivalence proof of release 3.0's routed netlist ended without an
+answer. Netlists written from the release 3.0 stage databases were proved
+against the RTL with the project's job at 4 threads and a 900 s budget:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - Netlist
+     - Wall time
+     - Verdict
+   * - After placement (no copied gates)
+     - 68 s
+     - equivalent
+   * - After the tree (1,477 copied clock gates)
+     - 777 s
+     - no answer, 130 registers of the RTL unrelated
+   * - Routed, every copy folded back into its original gate
+     - 60 s
+     - equivalent
+   * - Routed, as built
+     - 782 s
+     - no answer, 137 registers unrelated
+
+So the copies of clock gates that the tree builder makes are the cause.
+A paired probe named 201 copies of synthesis-inferred gates with no partner,
+because the RTL has no cell for an inferred gate to pair with. Release 4.0
+fixes it where it arises: the tree builder copies no gate (below), and the
+job's allowance for copied gates is taken out, so the claim is the stricter
+one. The routed netlist of run fp-2 is proved equal to the RTL in 50 s at
+8 threads, and ``make ci`` ends with ``make equiv-routed`` again.
+
+Flow against sign-off
+~~~~~~~~~~~~~~~~~~~~~
+
+The routed stages (route, ECO, threshold recovery and final) now extract
+their wires with sign-off's extractor and settings: ``flow/extract.tcl`` runs
+on the stage's DEF with the kit's rules, the first model, the platform's cut
+resistances and couplings, and the stage reads the SPEF back for every
+corner. On release 3.0's final DEF this SPEF equals sign-off's ``SS.spef``
+line for line after the header. A stage whose DEF equals the last one
+extracted keeps that SPEF, so the ECO and the final stage do not extract
+the route stage's design again.
+
+On release 3.0's layout, with that SPEF and the 625 ps constraints read
+again after it, the setup census (``scripts/timing_census.tcl``) was
+compared by ``scripts/compare_slacks.py`` with sign-off's own timing facts
+of signoff-16 (func, SS), kind by kind:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 14 14 12
+
+   * - Kind (clk_dsp, func, SS)
+     - Ends
+     - Flow (ps)
+     - Sign-off (ps)
+     - Difference
+   * - SRAM writes, lanes, pair product, correction, compare, rotation,
+       gate enables, control of 12 units (17 kinds)
+     - 20,367
+     - 0.1 to 186.1
+     - 0.1 to 140.8
+     - within 1.0 ps
+   * - control (``u_lane_hold``), one end
+     - 1
+     - 186.1
+     - 192.4
+     - -6.3
+   * - port to register
+     - 174
+     - 7.9
+     - 10.0
+     - -2.1
+   * - register to port
+     - 103
+     - 34.4
+     - 75.4
+     - -41.0
+
+Every kind of internal path agrees within 1 ps, the worst
+(``u_correct_feed.second_sample[23]``) at +0.1 ps on both sides, where
+release 3.0's flow had read +10.0 ps. The ports do not agree, and the
+flow is the pessimistic side. The port budgets count from a reference
+register, and the router times that register's clock early for one check
+and late for the other (322.1 ps against 382.0 ps at SS on the same pin),
+while sign-off's timer gives it one arrival (380.1 ps) for both. The
+check therefore fails on three kinds, and the port difference stays open.
+The same pessimism shows at hold: in run fp-1, 181 hold buffers stand
+between ports and data inputs and 86 on paths to output ports, which
+sign-off may not need. The one ``u_lane_hold`` end keeps over 180 ps.
+
+Port-register skew
+~~~~~~~~~~~~~~~~~~
+
+Release 3.0's 27.1 ps at sign-off (SS) was set by the west port registers
+(``u_ingress.u_port.port_data[*]``), which are ungated and sit at the far
+west end of the band, against a clk_dsp mean of 351.9 ps. The flow's own
+extraction had read them 2 ps earlier (+25.3 ps), and its port skew step
+left 17 of them over its 22 ps aim once their leaf buffers could grow no
+further. Neither gate copies nor the SRAM clock offset set it: the egress
+registers stood at -18 ps and the SRAMs hang on their own branches.
+Release 4.0's step aims at 20 ps on sign-off's wires. In run fp-1 the
+west registers came out of detailed routing at +25.9 ps, and one leaf
+buffer sized up took all 33 registers under 20 ps (final -18.7 ps to
++17.9 ps). In run fp-2, without copies, the port registers stood within
+18.3 ps after routing and the step changed nothing.
+
+Copied clock gates in the new floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run fp-1 kept release 3.0's copies and run fp-2 built the tree without
+them, from the same placed database. Both are on the 625 ps constraints,
+the slack at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * -
+     - fp-1, copies
+     - fp-2, no copies
+   * - Clock gates (copies)
+     - 2,129 (1,674)
+     - 455 (0)
+   * - Clock tree buffers
+     - 697
+     - 1,901
+   * - clk_dsp insertion at SS, after routing
+     - 330.3 ps
+     - 433.8 ps
+   * - Setup after the tree
+     - -4.4 ps, 1 end
+     - -10.6 ps, 53 ends
+   * - Setup at global route
+     - +0.5 ps
+     - -11.0 ps, 66 ends
+   * - Setup after routing
+     - +13.6 ps
+     - +5.3 ps
+   * - Setup final (hold FF)
+     - +10.0 ps (+5.6 ps)
+     - +5.5 ps (+4.2 ps)
+   * - Standard-cell area
+     - 18,251.9 um2
+     - 17,682.4 um2
+
+The copies bought 4.5 ps of setup at 625 ps and cost 569.5 um2 of cell
+area, and with them the cell area stays above release 3.0's 18,060.9 um2
+(the target). Without them the layout still meets 625 ps and proves equal
+to the RTL, so release 4.0 copies no gate. The power of the two is in the
+table of release 3.0 against 4.0 below.

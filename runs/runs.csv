@@ -42,3 +42,10 @@ signoff-13,4f4fe2f,sign-off at 625 ps (record; failed: power ir goals; workload 
 signoff-14,4f4fe2f+,sign-off at 625 ps: power ir goals again with the workload at 625 ps (record of power),,,,,,,,speed-grade.rst
 signoff-15,e6b0e5c,sign-off at 709 ps (release 3.0 run),61.8,0,4.3,0,0,78739,96286,speed-grade.rst
 signoff-16,e6b0e5c,sign-off at 625 ps (release 3.0 run),0.1,0,4.3,0,0,78739,96286,speed-grade.rst
+fp-1,33598f4+,placement (outline 339.120 x 211.950 um; channels 28 um; ideal clocks at 625 ps),16.2,0,,,,69515,,area-recovery.rst
+fp-1,33598f4+,after the tree (clock gates copied),-4.4,-4.4,7.5,,,69515,,area-recovery.rst
+fp-1,33598f4+,global route,0.5,0,1.5,0,,69515,,area-recovery.rst
+fp-1,33598f4+,final (sign-off's extraction from the route stage on),10.0,0,5.6,0,0,69515,95790,area-recovery.rst
+fp-2,f1bf52c,after the tree (no clock gate copied; fp-1's placement),-10.6,-157.9,4.1,,,69515,,area-recovery.rst
+fp-2,f1bf52c,global route,-11.0,-246.4,5.4,0,,69515,,area-recovery.rst
+fp-2,f1bf52c,final (release 4.0 layout),5.5,0,4.2,0,0,69515,95384,area-recovery.rst
