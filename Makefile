@@ -13,7 +13,7 @@ include flow/layout.mk
 -include scripts/handoff.mk
 -include scripts/power.mk
 
-.PHONY: all rom cases model-check unit function early route-check route-check-bad equiv-routed ci signoff lock area-record
+.PHONY: all rom cases model-check unit function early early-placed route-check route-check-bad equiv-routed ci signoff lock area-record
 
 all: layout
 
@@ -45,6 +45,12 @@ function:
 
 # constraints and taps of the placed design
 early: $(LAYOUT_DIR)/placed.def
+	$(MAKE) --no-print-directory early-placed
+
+# the same on the placed design as it stands, without looking at the stages before it, so that it
+# can run beside the routing stages
+early-placed:
+	@test -s $(LAYOUT_DIR)/placed.def || { echo "early-placed: FAIL, no $(LAYOUT_DIR)/placed.def"; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/placed.def --out build/signoff-early
 
 # routed layout against its timing, the router's markers and antennas
@@ -71,20 +77,27 @@ equiv-routed: $(LAYOUT_DIR)/final.odb
 	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/spey_dpc.v EQUIV_DIR=build/equiv-routed
 
 # what continuous integration runs
-# The simulations need no layout, so they run beside synthesis and the layout, each line of a chain
-# and each target's time marked with its name. The routed netlist's proof against the RTL ends it.
+# The simulations need no layout, so they run beside synthesis and the layout. In the layout chain
+# the early sign-off of the placed design runs beside routing. Each line is marked with its target
+# and each target's time is printed. The routed netlist's proof against the RTL ends the chain.
 CI_CHECKS = model-check unit bench-four-state function
-CI_LAYOUT = synth equiv layout layout-check layout-check-bad early layout-final route-check route-check-bad equiv-routed
+CI_PLACE = synth equiv layout layout-check layout-check-bad
+CI_ROUTED = route-check route-check-bad equiv-routed
+ci_target = start=$$(date +%s); $(MAKE) --no-print-directory -j1 $(1) 2>&1 | sed -u "s/^/[$(1)] /" \
+  && echo "ci: $(1) took $$(( $$(date +%s) - start )) s"
 
 ci:
 	@$(MAKE) --no-print-directory -j2 ci-checks ci-layout
 
-ci-checks ci-layout: ci-%:
-	@set -o pipefail; for target in $(CI_$(shell echo $* | tr a-z A-Z)); do \
-	  start=$$(date +%s); \
-	  $(MAKE) --no-print-directory -j1 $$target 2>&1 | sed -u "s/^/[$$target] /" || exit 1; \
-	  echo "ci: $$target took $$(( $$(date +%s) - start )) s"; \
-	done
+ci-checks:
+	@set -o pipefail; for target in $(CI_CHECKS); do $(call ci_target,$$target) || exit 1; done
+
+ci-layout:
+	@set -o pipefail; for target in $(CI_PLACE); do $(call ci_target,$$target) || exit 1; done; \
+	  ( $(call ci_target,early-placed) ) & early=$$!; \
+	  ( $(call ci_target,layout-final) ); routed=$$?; \
+	  wait $$early || exit 1; test $$routed = 0 || exit 1; \
+	  for target in $(CI_ROUTED); do $(call ci_target,$$target) || exit 1; done
 
 .PHONY: ci-checks ci-layout
 

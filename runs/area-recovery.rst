@@ -466,8 +466,21 @@ against the RTL with the project's job at 4 threads and a 900 s budget:
      - no answer, 137 registers unrelated
 
 So the copies of clock gates that the tree builder makes are the cause.
-A paired probe named 201 copies of synthesis-inferred gates with no partner,
-because the RTL has no cell for an inferred gate to pair with. Release 4.0
+The synthesis stages that guide the proof end at one gate per enable, so the
+copies' latches have no partner. With only the 8 copies of
+``u_pair_gate.u_cell`` kept and the others folded back, the proof still
+ends without an answer (801 points undecided). Giving each copy its
+source's exact input nets or naming the resets did not help. The job's
+``cloned_gates: allow`` did nothing, because it applies to paired
+registers only, and release 3.0's comment on it was wrong. The copies are
+correct: every one of the 25,355 flops sits behind the same gate before and
+after the tree, and a copy's inputs differ from its source's only by repair
+buffers, inverter pairs and other leaves of the same tree. On release
+3.0's routed netlist a proof in two jobs passed in 72 s at 4 threads: the
+RTL against the netlist with each copy folded into its source, then that
+netlist against the routed one with registers paired and copies allowed
+(a copy whose enable was moved to another gate was refused). It was not
+taken into the project, because release 4.0 makes no copies. Release 4.0
 fixes it where it arises: the tree builder copies no gate (below), and the
 job's allowance for copied gates is taken out, so the claim is the stricter
 one. The routed netlist of run fp-2 is proved equal to the RTL in 50 s at
