@@ -28,9 +28,9 @@ write_verilog -remove_cells [get_lib_cells $physical_cells] $directory/spey_dpc.
 
 # Extract once and copy it for every corner. The kit has one set of extraction rules, so the
 # slow and the fast parasitics are the same.
-extract_for_timing
+set spef [extract_for_timing]
 foreach corner $view_corners {
-  file copy -force $directory/extraction/routed.spef $directory/spey_dpc_$corner.spef
+  file copy -force $spef $directory/spey_dpc_$corner.spef
 }
 
 # report timing, clocks and area on the extracted routes

@@ -464,12 +464,23 @@ proc extract_for_timing {} {
   file mkdir $folder
   write_def $folder/current.def
 
-  # The next stage opens on the design that the last one extracted, so an equal DEF keeps its file.
-  if {[file exists $folder/routed.spef] && [file exists $folder/routed.def]
-      && [catch {exec cmp -s $folder/current.def $folder/routed.def}] == 0} {
-    puts "extraction: the design is the one last extracted, its parasitics stand"
-    file delete $folder/current.def
-  } else {
+  # A stage often opens on a design that an earlier step extracted: the route stage's for the ECO,
+  # and the last kept ECO round's for the final stage. The last two extractions are kept, and a
+  # DEF equal to one of them takes its parasitics.
+  set spef ""
+  foreach slot {routed previous} {
+    if {$spef eq "" && [file exists $folder/$slot.spef] && [file exists $folder/$slot.def]
+        && [catch {exec cmp -s $folder/current.def $folder/$slot.def}] == 0} {
+      puts "extraction: the design is the one extracted as $slot, its parasitics stand"
+      set spef $folder/$slot.spef
+    }
+  }
+  if {$spef eq ""} {
+    file delete $folder/previous.def $folder/previous.spef
+    if {[file exists $folder/routed.spef]} {
+      file rename $folder/routed.def $folder/previous.def
+      file rename $folder/routed.spef $folder/previous.spef
+    }
     file rename -force $folder/current.def $folder/routed.def
     set ::env(EXTRACT_TECH_LEF) $tech_lef
     set ::env(EXTRACT_CELL_LEFS) [concat $cell_lefs [list $macro_lef]]
@@ -483,9 +494,12 @@ proc extract_for_timing {} {
       error "extraction wrote no parasitics, see $folder/extract.log"
     }
     file rename $folder/routed.spef.new $folder/routed.spef
+    set spef $folder/routed.spef
   }
-  read_spef $folder/routed.spef
-  budgets_from_mean_arrival [list read_spef $folder/routed.spef]
+  file delete $folder/current.def
+  read_spef $spef
+  budgets_from_mean_arrival [list read_spef $spef]
+  return $spef
 }
 
 # estimate the wires of the placement or of the global routes for the timer
