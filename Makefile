@@ -13,7 +13,7 @@ include flow/layout.mk
 -include scripts/handoff.mk
 -include scripts/power.mk
 
-.PHONY: all rom cases model-check unit function early early-placed route-check route-check-bad equiv-routed ci signoff lock area-record
+.PHONY: all rom cases model-check unit function early early-placed equiv-built route-check route-check-bad equiv-routed ci signoff lock area-record
 
 all: layout
 
@@ -72,16 +72,24 @@ area-record:
 	@mkdir -p build/area
 	AREA_DB=$(LAYOUT_DIR)/final.odb AREA_OUT=build/area/area.txt $(PNR) scripts/area_record.tcl
 
+# the synthesized netlist against the RTL, on a copy, so that it can run beside the layout stages
+equiv-built:
+	@test -s build/synth/spey_dpc.v || { echo "equiv-built: FAIL, no build/synth/spey_dpc.v"; exit 1; }
+	@mkdir -p build/equiv-input
+	cp build/synth/spey_dpc.v build/equiv-input/spey_dpc.v
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=build/equiv-input/spey_dpc.v
+
 # the routed netlist against the RTL
 equiv-routed: $(LAYOUT_DIR)/final.odb
 	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/spey_dpc.v EQUIV_DIR=build/equiv-routed
 
 # what continuous integration runs
 # The simulations need no layout, so they run beside synthesis and the layout. In the layout chain
-# the early sign-off of the placed design runs beside routing. Each line is marked with its target
+# the synthesized netlist's proof and the early sign-off of the placed design run beside routing. Each line is marked with its target
 # and each target's time is printed. The routed netlist's proof against the RTL ends the chain.
 CI_CHECKS = model-check unit bench-four-state function
-CI_PLACE = synth equiv layout layout-check layout-check-bad
+CI_PLACE = synth layout layout-check layout-check-bad
+CI_BESIDE = equiv-built early-placed
 CI_ROUTED = route-check route-check-bad equiv-routed
 ci_target = start=$$(date +%s); $(MAKE) --no-print-directory -j1 $(1) 2>&1 | sed -u "s/^/[$(1)] /" \
   && echo "ci: $(1) took $$(( $$(date +%s) - start )) s"
@@ -94,9 +102,9 @@ ci-checks:
 
 ci-layout:
 	@set -o pipefail; for target in $(CI_PLACE); do $(call ci_target,$$target) || exit 1; done; \
-	  ( $(call ci_target,early-placed) ) & early=$$!; \
+	  ( for target in $(CI_BESIDE); do $(call ci_target,$$target) || exit 1; done ) & beside=$$!; \
 	  ( $(call ci_target,layout-final) ); routed=$$?; \
-	  wait $$early || exit 1; test $$routed = 0 || exit 1; \
+	  wait $$beside || exit 1; test $$routed = 0 || exit 1; \
 	  for target in $(CI_ROUTED); do $(call ci_target,$$target) || exit 1; done
 
 .PHONY: ci-checks ci-layout
