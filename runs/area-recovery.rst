@@ -546,6 +546,16 @@ The same pessimism shows at hold: in run fp-1, 181 hold buffers stand
 between ports and data inputs and 86 on paths to output ports, which
 sign-off may not need. The one ``u_lane_hold`` end keeps over 180 ps.
 
+The same comparison on release 4.0's layout (run fp-2, sign-off run
+signoff-18 at 625 ps) puts 17 of its 19 kinds within 2 ps: every internal
+kind but one within 0.6 ps (worst path +5.5 ps on both sides, a lane
+accumulate), and ports to registers at 5.5 ps against 7.5 ps. The
+registers-to-ports kind reads 38.1 ps in the flow and 91.9 ps in sign-off,
+for the reason above, and the two ``u_lane_hold`` ends, whose worst path
+starts at ``u_pair_product.out_valid``, read 157.9 ps against 166.9 ps.
+Both differences lie on the flow's pessimistic side and far from the
+worst path, and both stay open.
+
 Port-register skew
 ~~~~~~~~~~~~~~~~~~
 

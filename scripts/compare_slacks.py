@@ -31,7 +31,9 @@ def read_census(path):
             if match is None:
                 fail(f'{path}: unparsed endpoint line: {line}')
             slack, kind, end, start = match.groups()
-            endpoints[end] = (kind.strip(), float(slack), start)
+            # an end reached from several groups keeps its worst path
+            if end not in endpoints or float(slack) < endpoints[end][1]:
+                endpoints[end] = (kind.strip(), float(slack), start)
     if not endpoints:
         fail(f'{path}: no endpoint list')
     return endpoints
