@@ -49,3 +49,5 @@ fp-1,33598f4+,final (sign-off's extraction from the route stage on),10.0,0,5.6,0
 fp-2,f1bf52c,after the tree (no clock gate copied; fp-1's placement),-10.6,-157.9,4.1,,,69515,,area-recovery.rst
 fp-2,f1bf52c,global route,-11.0,-246.4,5.4,0,,69515,,area-recovery.rst
 fp-2,f1bf52c,final (release 4.0 layout),5.5,0,4.2,0,0,69515,95384,area-recovery.rst
+signoff-17,f1bf52c+,sign-off at 709 ps (release 4.0 layout of run fp-2; record),60.1,0,4.2,0,0,69515,95384,area-recovery.rst
+signoff-18,f1bf52c+,sign-off at 625 ps (release 4.0 layout of run fp-2; record),5.5,0,4.2,0,0,69515,95384,area-recovery.rst
