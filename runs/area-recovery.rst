@@ -612,7 +612,118 @@ the slack at the slow corner.
      - 17,682.4 um2
 
 The copies bought 4.5 ps of setup at 625 ps and cost 569.5 um2 of cell
-area, and with them the cell area stays above release 3.0's 18,060.9 um2
-(the target). Without them the layout still meets 625 ps and proves equal
-to the RTL, so release 4.0 copies no gate. The power of the two is in the
-table of release 3.0 against 4.0 below.
+area and 5.4 mW at 709 ps (``make power-breakdown`` on each layout:
+standard cells 60.27 mW with copies, clock network 24.19 mW; 54.84 mW and
+19.67 mW without), and with them both the cell area and the power stay
+above their targets (18,060.9 um2, 59.0 mW). Without them the layout still
+meets 625 ps and proves equal to the RTL, so release 4.0 copies no gate.
+Its setup at 625 ps is +5.5 ps, under the ECO's 10 ps aim: two ECO rounds
+left 51 ends under the aim and the second gained nothing.
+
+Release 4.0 layout
+------------------
+
+Run fp-2 is release 4.0's layout. Sign-off passed at both clocks
+(signoff-17 at 709 ps and signoff-18 at 625 ps, recorded in
+``runs/signoff.csv``), and so did every own check. A clean continuous
+integration build of commit 40c1c0b rebuilt it byte for byte (final.def
+3dc413b6...), with 8 threads where run fp-2 had 6. The first scan shift
+check on it failed with 23,314 broken links, because a stage rerun in the
+build folder had left the scan stage's chain list in place of the tree's;
+with the layout's own list (the one the clean build wrote) it passed.
+
+Release 3.0 against release 4.0
+-------------------------------
+
+Release 3.0 is its release run (signoff-15 and 16, own checks of that run,
+area record above). Release 4.0 is run fp-2 with signoff-17 and 18, its own
+checks and ``make area-record``. Worst paths are sign-off's at 625 ps and
+the slow corner, by the census's kinds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * -
+     - 3.0
+     - 4.0
+   * - Die, core (um2)
+     - 81,251, 78,739
+     - 71,876, 69,515
+   * - Cells and macros over the core: floorplan, routed
+     - 63.4%, 65.5%
+     - 71.8%, 73.7%
+   * - Density: channels A, B, C, band, east region
+     - 41.4, 42.0, 47.9, 43.4, 41.9%
+     - 49.6, 49.4, 62.0, 57.4, 50.9%
+   * - Standard-cell area (um2)
+     - 18,060.9
+     - 17,682.4
+   * - Logic, flops (um2)
+     - 6,960.6, 9,281.0
+     - 6,956.9, 9,279.1
+   * - Clock gates with copies, clock tree with SRAM taps (um2)
+     - 572.3, 110.3
+     - 136.9, 306.8
+   * - Repair buffers and remapped gates, hold buffers (um2)
+     - 916.1, 57.6
+     - 768.8, 88.4
+   * - Cells placed, flops
+     - 96,286, 25,355
+     - 95,384, 25,355
+   * - Hold buffers, clock gates (copies), tree buffers
+     - 723, 1,932 (1,477), 531
+     - 1,115, 455 (0), 1,927
+   * - clk_dsp insertion, SS and FF (sign-off)
+     - 351.9 ps, 222.9 ps
+     - 433.7 ps, 267.5 ps
+   * - Wire length
+     - 1,066,136 um
+     - 1,082,241 um
+   * - Global route: tracks over the adjusted capacity, tightest spot
+     - 181, 103% (channel C)
+     - 1,066, 108% (channel A)
+   * - Setup at 709 ps and at 625 ps (SS)
+     - +61.8 ps, +0.1 ps
+     - +60.1 ps, +5.5 ps
+   * - Hold FF, SS
+     - +4.3 ps, +10.5 ps
+     - +4.2 ps, +16.5 ps
+   * - Port-register skew (sign-off, SS)
+     - 27.1 ps
+     - 18.3 ps
+   * - Worst at 625 ps: lanes, pair product, correction, compare
+     - 13.4, 13.6, 15.9, 21.1 ps
+     - 5.5, 6.6, 5.6, 6.2 ps
+   * - Worst at 625 ps: SRAM writes, gate enables, slab control
+     - 11.6, 32.5, 12.7 ps
+     - 9.8, 10.0, 6.1 ps
+   * - Worst at 625 ps: ports in, ports out
+     - 10.0, 75.4 ps
+     - 7.5, 91.9 ps
+   * - SLVT share
+     - 9.1%
+     - 7.7%
+   * - Standard cells at 709 ps: clock, registers, combinational
+     - 12.55, 19.48, 26.70 mW (58.73)
+     - 9.39, 19.42, 26.04 mW (54.84)
+   * - Standard cells at 625 ps: clock, registers, combinational
+     - 14.16, 22.08, 30.27 mW (66.51)
+     - 10.62, 22.00, 29.52 mW (62.14)
+   * - Clock network by the breakdown at 709 ps
+     - 22.84 mW
+     - 19.67 mW
+   * - Idle, partial load at 709 ps and 625 ps
+     - 5.7%, 29.9%; 5.6%, 29.7%
+     - 5.1%, 29.4%; 5.0%, 29.3%
+   * - Static IR, worst rail, 709 ps and 625 ps
+     - 0.94%, 1.07%
+     - 0.89%, 1.00%
+
+The shorter wires saved little by themselves: the total wire grew by 1.5%
+because the tree without copies has 1,396 more buffers, and combinational
+power moved by 0.7 mW at 709 ps. Almost all of the 3.9 mW saved at 709 ps
+(4.4 mW at 625 ps) is the clock network, which lost the 1,477 gate copies
+and their enables, and a deeper tree of buffers costs less than the copies
+did. The target on cell area was met with 378.5 um2 to spare, the die goal
+with 124 um2.
