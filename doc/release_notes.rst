@@ -1,6 +1,64 @@
 Release notes
 =============
 
+Release 4.0
+-----------
+
+Release 4.0 gives the processor's cost-reduced derivative a smaller
+outline, 339.120 x 211.950 um (71,876 um2) against release 3.0's
+81,251 um2, with the same function, ports, pin order, edges and layers,
+both clocks (709 ps and the 1.6 GHz grade's 625 ps) and forty spare
+groups. Results are bit-exact and the throughput in cycles is unchanged.
+
+What changed
+~~~~~~~~~~~~
+
+- Floorplan: channels of 28 um (30 um before), a band 38.1 um tall (51.6)
+  and an east region 51.1 um wide (66.2), sized from release 3.0's region
+  densities (plan, Core size). Only pin positions move (Integration notes,
+  Release 4.0, with the table of moves).
+- The tree builder copies no clock gate: on the new outline the copies
+  bought 4.5 ps at 625 ps for 570 um2 and 5.4 mW. The routed netlist is
+  therefore proved equal to the RTL again, and continuous integration runs
+  that proof.
+- The routed stages time the wires that sign-off extracts, with sign-off's
+  extractor and settings, so flow and sign-off read the same setup slack on
+  internal paths.
+- The port skew step aims at 20 ps. The hand-off carries the three power
+  reports at each clock, and ``make signoff`` builds the hand-off, its
+  planted faults and the port slack section in the release checkout.
+- A comment in the reset synchronizer is corrected (G9). No other RTL
+  changed.
+
+Figures of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+From sign-off runs signoff-17 (709 ps) and signoff-18 (625 ps) and the own
+checks on the layout of run fp-2 (final.def 3dc413b6...), which the release
+run rebuilt (runs, Area recovery).
+
+- Setup +60.1 ps at 709 ps and +5.5 ps at 625 ps (slow corner, both
+  modes), hold +4.2 ps (FF) and +16.5 ps (SS), port registers 18.3 ps from
+  the mean (sign-off) and 18.3 ps (SS), 12.6 ps (FF) (own check).
+- Die 71,876 um2 (goal 72,000), placed standard-cell area 17,682.4 um2
+  (release 3.0: 18,060.9), 95,384 placed cells, 1,115 hold buffers.
+- Standard cells at full load 54.84 mW at 709 ps and 62.14 mW at 625 ps
+  (goals 59.0 and 66.9 mW), block estimates 126.8 and 143.9 mW, idle 5.1%
+  and 5.0%, partial load 29.4% and 29.3%. Sign-off reads 174.2 and
+  197.4 mW.
+- SLVT 7.7% of cells, 97.9% of flops behind a clock gate, IR drop 0.89% at
+  709 ps and 1.00% at 625 ps (worst rail), 0 router markers.
+
+Open
+~~~~
+
+- The flow times port paths more pessimistically than sign-off, by 41 to
+  54 ps on outputs, which adds hold buffers at the ports.
+- Setup at 625 ps is +5.5 ps, under the flow's 10 ps aim.
+- Open items of earlier releases stand (E2 and E4, the locked cell limit at
+  twice the specification's, three port-invisible mutant survivors and one
+  undecided property, the views check's 10 ps allowance).
+
 Release 3.0
 -----------
 
