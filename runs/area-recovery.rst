@@ -556,6 +556,21 @@ starts at ``u_pair_product.out_valid``, read 157.9 ps against 166.9 ps.
 Both differences lie on the flow's pessimistic side and far from the
 worst path, and both stay open.
 
+Hand-off from the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0's hand-off and its port slack section came from the record
+checkout of commit 4f4fe2f with uncommitted sign-off settings ("4f4fe2f+dirty"
+in ``doc/port_slack.rst``), whose layout equals the release run's byte for
+byte (final.def ddee9998...); the 3.0 layout was not rebuilt for this
+release, so that section stays as it was named, at tag v3.0. From release
+4.0 ``make signoff`` builds the hand-off, runs its planted faults and the
+port slack table's, and writes the port slack section last, all in the
+release checkout, so the section names the release commit. The hand-off
+carries ``power_1600_full.txt``, ``power_1600_idle.txt`` and
+``power_1600_partial.txt`` beside the three reports at 709 ps, and its
+manifest gives each report's mode and clock.
+
 Port-register skew
 ~~~~~~~~~~~~~~~~~~
 
