@@ -556,6 +556,54 @@ starts at ``u_pair_product.out_valid``, read 157.9 ps against 166.9 ps.
 Both differences lie on the flow's pessimistic side and far from the
 worst path, and both stay open.
 
+Continuous integration time
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0's ``make ci`` ran every target in one chain (29 min 50 s on
+e6b0e5c), without the routed proof. Release 4.0's runs the simulations in a
+chain of their own beside synthesis and the layout, runs the synthesized
+netlist's proof and the early sign-off of the placed design beside the
+routing stages, and ends with the routed proof. The table gives the time
+of each target in ``.ci/run`` with an empty HOME on a clean checkout of
+the release commit 0c2a009. That run went beside the release run's sign-off
+at 709 ps and 625 ps on the same machine, so every figure is longer than
+it would be alone, the layout stages most.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Target
+     - Time
+     - Chain
+   * - model-check, unit, bench-four-state, function
+     - 3, 307, 13, 454 s
+     - simulations, 777 s in all
+   * - synth, layout, layout-check, layout-check-bad
+     - 118, 79, 9, 10 s
+     - layout
+   * - equiv-built, early-placed
+     - 53, 370 s
+     - beside layout-final
+   * - layout-final (tree to final stage)
+     - 1,901 s
+     - layout
+   * - route-check, route-check-bad, equiv-routed
+     - 6, 4, 78 s
+     - layout
+   * - ``.ci/run`` in all
+     - 2,207 s (36.8 min), exit 0
+     -
+
+The layout chain sets the time, and in it the routing stages (the tree
+stage, with its repair after the tree, is the longest). The cuts that this
+release made are the parallel chains (the simulations, 777 s, and the early
+sign-off, 370 s, off the critical path), one extraction fewer in the ECO
+and final stages, and the proof of the synthesized netlist beside routing.
+An earlier trial of the serial chain beside the sign-off of run fp-1 took
+3,379 s. Under 25 minutes is not shown: no run of ``.ci/run`` on this
+commit went alone.
+
 Hand-off from the release run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
