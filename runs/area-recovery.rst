@@ -790,3 +790,18 @@ power moved by 0.7 mW at 709 ps. Almost all of the 3.9 mW saved at 709 ps
 and their enables, and a deeper tree of buffers costs less than the copies
 did. The target on cell area was met with 378.5 um2 to spare, the die goal
 with 124 um2.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran on a clean checkout of commit
+0c2a009 (tag v4.0) with an empty ``build/`` and 8 threads, from 07:22 UTC.
+It rebuilt run fp-2's layout byte for byte (final.def 3dc413b6...).
+signoff-19 (709 ps) and signoff-20 (625 ps) gave SIGNOFF PASS with the
+release bars, 29 checks each, goals met and record 21 of 21, with the
+figures of signoff-17 and 18. Every own check passed in the same command
+(SLVT 7.7%, gating 97.9%, port skew at SS and FF, power at 709 and 625 ps
+with idle and partial load, four-state reset on RTL and netlist, scan shift
+through 16 chains, power breakdown). The hand-off then ran in the same
+checkout; its state when this record was written is given below.
+

@@ -51,3 +51,5 @@ fp-2,f1bf52c,global route,-11.0,-246.4,5.4,0,,69515,,area-recovery.rst
 fp-2,f1bf52c,final (release 4.0 layout),5.5,0,4.2,0,0,69515,95384,area-recovery.rst
 signoff-17,f1bf52c+,sign-off at 709 ps (release 4.0 layout of run fp-2; record),60.1,0,4.2,0,0,69515,95384,area-recovery.rst
 signoff-18,f1bf52c+,sign-off at 625 ps (release 4.0 layout of run fp-2; record),5.5,0,4.2,0,0,69515,95384,area-recovery.rst
+signoff-19,0c2a009,sign-off at 709 ps (release 4.0 run),60.1,0,4.2,0,0,69515,95384,area-recovery.rst
+signoff-20,0c2a009,sign-off at 625 ps (release 4.0 run),5.5,0,4.2,0,0,69515,95384,area-recovery.rst
