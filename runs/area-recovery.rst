@@ -802,6 +802,11 @@ release bars, 29 checks each, goals met and record 21 of 21, with the
 figures of signoff-17 and 18. Every own check passed in the same command
 (SLVT 7.7%, gating 97.9%, port skew at SS and FF, power at 709 and 625 ps
 with idle and partial load, four-state reset on RTL and netlist, scan shift
-through 16 chains, power breakdown). The hand-off then ran in the same
-checkout; its state when this record was written is given below.
+through 16 chains, power breakdown). In the same checkout ``make
+handoff`` passed its views check with both clocks' views and the six power
+reports, ``make handoff-bad`` failed on each of its 10 planted faults,
+``make port-slack-table-bad`` failed on both of its faults, and ``make
+port-slack-table`` wrote ``doc/port_slack.rst``, committed from that
+checkout. The command ended with exit 0 after 10,363 s (172.7 min). The
+hand-off LEF equals the one that ``doc/pin_moves.rst`` was made from.
 
