@@ -197,20 +197,8 @@ exception is ``rst_dsp_n``). ``m_axis_tuser`` carries:
      - 0.
 
 f* is the fold with the largest metric. When several folds share the
-largest metric, the fold reported depends on the release:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 75
-
-   * - Release
-     - Fold reported on a tie
-   * - 1.0, 1.0.1
-     - The lowest fold. A cell whose twelve metrics are equal reports -6.
-   * - 1.1, 2.0
-     - The fold nearest zero, and of two at the same distance the negative
-       one (plan, Arithmetic). A cell whose twelve metrics are equal reports
-       0.
+largest metric, the lowest of them is reported, so a cell whose twelve
+metrics are equal reports -6.
 
 The layout of ``m_axis_tuser`` is the same in every release.
 

@@ -234,9 +234,7 @@ by n > 0 the rounded integer result is
        complement.
    * - Decision
      - f* = the fold with the largest M. Where several folds share the
-       largest M, the first of them in the order 0, -1, +1, -2, +2, -3, +3,
-       -4, +4, -5, +5, -6 is taken (from release 1.1). Releases 1.0 and
-       1.0.1 took the lowest of them.
+       largest M, the lowest of them is taken.
        v* = d + 64f*.
    * - Correction
      - For a sample x of slot m, c and s come from phase(v*, t[m] - t[0]).
@@ -356,13 +354,11 @@ Decision, correction and egress
 
 The holding register collects L metrics per pass. After the last pass a
 pipelined compare tree (12 to 6 to 3 to 2 to 1) picks the largest metric.
-Its leaves hold the folds in the order of preference on a tie (Arithmetic),
-and every node keeps its left input unless the right one is strictly
-greater, so the preferred fold wins a tie. In releases 1.0 and 1.0.1 the
-leaves held the folds from -6 upwards, so the lower fold won, and release 1.1
-changed the order by a metal-only ECO. The fold of
-each leaf is a constant, and the holding register places each metric on the
-leaf of its fold. The tree's first level registers the six compare results
+Its leaves hold the folds from -6 upwards, and every node keeps its left
+input unless the right one is strictly greater, so of equal metrics the lowest
+fold wins (Arithmetic). The fold of each leaf is a constant, and entry e of
+the holding register, which pass e div L fills from lane e mod L, is the leaf
+of fold e - 6. The tree's first level registers the six compare results
 with the metrics and selects one cycle later, because compare and select do
 not fit one 709 ps cycle together. The fold and its metric enter
 a two-entry decision queue. The rotation table then computes
@@ -1006,71 +1002,58 @@ final netlists, always with the project's macro model.
      - Each fold from -6 to +5 wins, ties between folds, saturation of the
        pair product and the correction, SHIFT from 0 to 31.
    * - ties
-     - From release 1.1. Ties of the largest metric on two slabs, listed
+     - Ties of the largest metric on two slabs, listed
        below. The fold and metric in ``m_axis_tuser`` and every corrected
        sample are checked against the model. The run then resets the data
        path and later disables the block, each time with tied cells in
        flight, and after each it sends both slabs again and checks them in
        full.
 
-The model and the vector generator decide ties by the rule of release 1.1,
-and the ``folds`` vectors follow it. The ties run decides the cells of ``tests/cases/ties`` as
+The model and the vector generator give a tie to the lowest fold, as the
+block does. The ties run decides the cells of ``tests/cases/ties`` as
 follows. Every tie is exact in the block's integer arithmetic, and the
 generator checks each cell's outcome with the model before it writes the
 vectors.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 48 20 20
+   :widths: 15 60 25
 
    * - Cells
      - Largest metric held by
-     - Fold from 1.1
-     - Fold in 1.0.1
+     - Fold decided
    * - 0
      - All twelve folds, every sample 0
-     - 0
      - -6
    * - 1
      - All twelve folds, every pair product 0, 96 samples nonzero
-     - 0
      - -6
    * - 2
      - All twelve folds, metric nonzero
-     - 0
      - -6
    * - 3
      - Folds -6 to -1
-     - -1
      - -6
    * - 4
      - Folds -3, +1 and +5
-     - +1
      - -3
    * - 5, 6
      - The six odd folds, the six even folds
-     - -1, 0
      - -5, -6
    * - 7
      - Folds -6 and +5, every metric negative
-     - +5
      - -6
    * - 8 to 11
-     - One fold, which leads a preferred one by exactly 1 (+1 over -1, -5
-       over 0, -6 over 0, +4 over +3)
-     - the leader
+     - One fold, which leads a lower fold by exactly 1 (+1 over -1, 0 over
+       -5, +5 over -6, +4 over +3)
      - the leader
    * - 12 to 77
      - Each two folds once, from (-6, -5) to (+4, +5). Folds -k and +k for
        k = 5 to 1 are cells 32, 40, 47, 53 and 58.
-     - the preferred fold
      - the lower fold
    * - 78 to 127
      - One fold, noisy targets
      - the target's fold
-     - the target's fold
-
-The 1.0.1 RTL fails this run at its first tie, cell 0.
 
 The data path reset falls while the egress is held on cell 0 of slab 0,
 with cells 0 and 1 in the rotation halves, cell 2 in the decision queue and

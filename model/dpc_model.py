@@ -136,8 +136,8 @@ def lane_metrics(cell, doppler_bin, config):
 
 
 # decision
-# Of equal metrics the fold nearest zero wins, and of two at the same distance the negative one.
-TIE_ORDER = tuple(sorted(FOLDS, key=lambda fold: (abs(fold), fold)))
+# Of equal metrics the lowest fold wins (requirements, Decision and correction).
+TIE_ORDER = tuple(sorted(FOLDS))
 
 
 def decide(metrics):

@@ -798,14 +798,14 @@ def ties_case(directory):
 
     # zero cell, every metric 0
     cells.append([(0, 0)] * CHANNELS)
-    checks[0] = [expect_top(FOLDS), expect_decided(0)]
+    checks[0] = [expect_top(FOLDS), expect_decided(-6)]
 
     # large samples facing zero partners, every metric 0 and every output sample nonzero
     cell = [(0, 0)] * CHANNELS
     for pair_index, pair in enumerate(config.pairs):
         cell[pair[pair_index % 2]] = (rng.randint(SAMPLE_LOW, SAMPLE_HIGH), rng.randint(SAMPLE_LOW, SAMPLE_HIGH))
     cells.append(cell)
-    checks[1] = [expect_top(FOLDS), expect_decided(0)]
+    checks[1] = [expect_top(FOLDS), expect_decided(-6)]
 
     # twelve-way tie with a nonzero metric, on the bisector of the two table points of the wrap
     index = len(cells)
@@ -814,7 +814,7 @@ def ties_case(directory):
         vectors = fold_vectors(config, pair_index, index)
         products[pair_index] = chord_product(vectors[-6], vectors[5], 0)
     cells.append(product_cell(config, products))
-    checks[index] = [expect_top(FOLDS), expect_nonzero, expect_decided(0)]
+    checks[index] = [expect_top(FOLDS), expect_nonzero, expect_decided(-6)]
 
     # six-way tie of folds -6 to -1, each wrap pair favouring them by 40
     index = len(cells)
@@ -824,17 +824,17 @@ def ties_case(directory):
         products[pair_index] = chord_product(vectors[0], vectors[-6], 40)
         require(products[pair_index] is not None, "ties: no product favours folds -6 to -1")
     cells.append(product_cell(config, products))
-    checks[index] = [expect_top([-6, -5, -4, -3, -2, -1]), expect_margin(-1, 0, 40 * len(wrap)), expect_decided(-1)]
+    checks[index] = [expect_top([-6, -5, -4, -3, -2, -1]), expect_margin(-1, 0, 40 * len(wrap)), expect_decided(-6)]
 
     # quarter-loop differences, three-way tie of -3, 1 and 5
     index = len(cells)
     products = {pair_index: scaled(fold_vectors(config, pair_index, index)[-3], PAIR_RADIUS)
                 for pair_index in quarter_turn}
     cells.append(product_cell(config, products))
-    checks[index] = [expect_top([-3, 1, 5]), expect_decided(1)]
+    checks[index] = [expect_top([-3, 1, 5]), expect_decided(-3)]
 
     # half-loop differences, six-way ties of the odd folds and of the even folds
-    for fold, expected in ((-5, -1), (-6, 0)):
+    for fold, expected in ((-5, -5), (-6, -6)):
         index = len(cells)
         products = {pair_index: scaled(fold_vectors(config, pair_index, index)[fold], PAIR_RADIUS)
                     for pair_index in half_turn}
@@ -846,10 +846,10 @@ def ties_case(directory):
     vectors = fold_vectors(config, close[0], index)
     product = chord_product(vectors[-6], vectors[5], 0)
     cells.append(product_cell(config, {close[0]: (-product[0], -product[1])}))
-    checks[index] = [expect_top([-6, 5]), expect_negative, expect_decided(5)]
+    checks[index] = [expect_top([-6, 5]), expect_negative, expect_decided(-6)]
 
-    # a fold further from zero leads a preferred one by exactly one
-    for winner, preferred in ((1, -1), (-5, 0), (-6, 0), (4, 3)):
+    # a higher fold leads a lower one, which a tie would prefer, by exactly one
+    for winner, preferred in ((1, -1), (0, -5), (5, -6), (4, 3)):
         index = len(cells)
         cells.append(lead_cell(config, index, winner, preferred))
         checks[index] = [expect_fold(winner), expect_margin(winner, preferred, 1), expect_decided(winner)]

@@ -20,34 +20,17 @@ module dpc_decide
 
   localparam logic [METRIC_WIDTH-1:0] SIGN = {1'b1, {(METRIC_WIDTH-1){1'b0}}};
 
-  // leaf order
-  // The compare tree gives a tie to its left input at every node, so of the largest metrics the
-  // leftmost leaf wins. Leaf e holds fold leaf_fold(e), in the order of preference on a tie:
-  // 0, -1, +1, -2, +2, ..., -5, +5, -6 (nearest zero first, and of two at the same distance the
-  // negative one).
-  function automatic int leaf_fold(input int leaf);
-    if (leaf == 0) begin
-      return 0;
-    end else if (leaf % 2 == 1) begin
-      return -((leaf + 1) / 2);
-    end else begin
-      return leaf / 2;
-    end
-  endfunction
-
   // holding register
-  // Pass q presents folds -6 + q*LANES upwards on lanes 0 to LANES-1, so the fold of leaf e
-  // arrives in pass (leaf_fold(e) + 6) / LANES on lane (leaf_fold(e) + 6) % LANES.
+  // Pass q presents folds -6 + q*LANES upwards on lanes 0 to LANES-1, so entry e, the tree's leaf e,
+  // always holds fold e - 6.
   logic [METRIC_WIDTH-1:0] held_metric [FOLDS];
   logic [TAG_WIDTH-1:0]    held_tag;
   logic                    held_valid;
 
   for (genvar entry = 0; entry < FOLDS; entry++) begin : hold
-    localparam int ARRIVAL = leaf_fold(entry) - FOLD_LOW;
-
     always_ff @(posedge clk) begin
-      if (metric_valid && pass == 2'(ARRIVAL / LANES)) begin
-        held_metric[entry] <= metric[ARRIVAL % LANES];
+      if (metric_valid && pass == 2'(entry / LANES)) begin
+        held_metric[entry] <= metric[entry % LANES];
       end
     end
   end
@@ -67,9 +50,9 @@ module dpc_decide
   end
 
   // compare tree, 12 to 6 to 3 to 2 to 1
-  // Every comparison keeps its first input and takes the second only when it is strictly greater,
-  // so ties go to the leaf further left, the preferred fold. With both sign bits inverted,
-  // a >= b (signed) is the carry out of a + ~b + 1.
+  // Every comparison keeps the lower fold on its first input and takes the second only when it
+  // is strictly greater, so of equal metrics the lowest fold wins (requirements, Decision and
+  // correction). With both sign bits inverted, a >= b (signed) is the carry out of a + ~b + 1.
   localparam int STAGES = 4;
 
   function automatic int entries_at(input int stage);
@@ -97,7 +80,7 @@ module dpc_decide
     if (stage == 0) begin : from_hold
       for (genvar entry = 0; entry < INPUTS; entry++) begin : leaf
         assign input_metric[entry] = held_metric[entry];
-        assign input_fold[entry] = 4'(leaf_fold(entry));
+        assign input_fold[entry] = 4'(FOLD_LOW + entry);
       end
       assign input_tag = held_tag;
       assign input_valid = held_valid;

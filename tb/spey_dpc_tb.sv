@@ -2138,9 +2138,9 @@ module spey_dpc_tb;
       finish_test();
     endtask
 
-    // Of equal metrics the fold nearest zero wins, and of two at the same distance the negative one.
+    // Of equal metrics the lowest fold wins.
     function int tie_rank(input int fold);
-      return fold < 0 ? -2 * fold - 1 : 2 * fold;
+      return fold;
     endfunction
 
     // The expected fold of each cell carries the largest metric and comes first in the order of preference.

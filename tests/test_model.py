@@ -137,23 +137,25 @@ def lane(fold):
     return FOLDS.index(fold)
 
 
-# ties go to the fold nearest zero, the negative one of two at the same distance
+# ties go to the lowest fold (requirements, Decision and correction)
 def test_decide_ties():
-    assert model.TIE_ORDER == (0, -1, 1, -2, 2, -3, 3, -4, 4, -5, 5, -6)
-    assert model.decide([0] * 12) == (0, 0), "twelve equal metrics must give fold 0"
-    assert model.decide([-2 ** 31] * 12) == (0, -2 ** 31)
+    assert model.TIE_ORDER == (-6, -5, -4, -3, -2, -1, 0, 1, 2, 3, 4, 5)
+    assert model.decide([0] * 12) == (-6, 0), "twelve equal metrics must give fold -6"
+    assert model.decide([-2 ** 31] * 12) == (-6, -2 ** 31)
     for distance in range(1, 6):
         metrics = [0] * 12
         metrics[lane(-distance)] = metrics[lane(distance)] = 7
         assert model.decide(metrics) == (-distance, 7), f"tie of -{distance} and +{distance}"
     cases = [
-        ({-6: 4, 5: 4}, 5),
-        ({-6: 4, -5: 4}, -5),
-        ({-6: 4, 0: 4}, 0),
-        ({-4: 4, 2: 4}, 2),
-        ({-3: 4, 1: 4, 5: 4}, 1),
-        ({-5: 4, -3: 4, -1: 4, 1: 4, 3: 4, 5: 4}, -1),
-        ({-6: -3, 5: -3}, 5),
+        ({-6: 4, 5: 4}, -6),
+        ({-6: 4, -5: 4}, -6),
+        ({-6: 4, 0: 4}, -6),
+        ({-4: 4, 2: 4}, -4),
+        ({-1: 4, 0: 4}, -1),
+        ({-3: 4, 1: 4, 5: 4}, -3),
+        ({-5: 4, -3: 4, -1: 4, 1: 4, 3: 4, 5: 4}, -5),
+        ({0: 4, 1: 4, 2: 4, 3: 4, 4: 4, 5: 4}, 0),
+        ({-6: -3, 5: -3}, -6),
     ]
     for tied, expected in cases:
         metrics = [-9] * 12
@@ -161,19 +163,18 @@ def test_decide_ties():
             metrics[lane(fold)] = metric
         assert model.decide(metrics) == (expected, metrics[lane(expected)]), f"tie of {sorted(tied)}"
 
-    # every two folds tied alone, against the order of preference
+    # every two folds tied alone
     for first in FOLDS:
         for second in FOLDS:
             if first != second:
                 metrics = [1] * 12
                 metrics[lane(first)] = metrics[lane(second)] = 3
-                preferred = min(first, second, key=model.TIE_ORDER.index)
-                assert model.decide(metrics) == (preferred, 3), f"tie of {first} and {second}"
+                assert model.decide(metrics) == (min(first, second), 3), f"tie of {first} and {second}"
 
-    # a larger metric beats a preferred fold by one
+    # a larger metric beats a lower fold by one
     metrics = [0] * 12
-    metrics[lane(-6)] = 1
-    assert model.decide(metrics) == (-6, 1)
+    metrics[lane(5)] = 1
+    assert model.decide(metrics) == (5, 1)
 
 
 # correction worked by hand on slot 0, where the index is always 0

@@ -119,11 +119,9 @@ module tb_decide #(
       end
     end
 
-    // golden: largest signed metric, ties to the fold nearest zero, the negative one first
-    best = 6;
-    for (int rank = 1; rank < FOLDS; rank++) begin
-      int entry_index;
-      entry_index = 6 + (rank % 2 == 1 ? -(rank + 1) / 2 : rank / 2);
+    // golden: largest signed metric, ties to the lowest fold
+    best = 0;
+    for (int entry_index = 1; entry_index < FOLDS; entry_index++) begin
       if (signed'(values[entry_index]) > signed'(values[best])) begin
         best = entry_index;
       end
