@@ -59,12 +59,24 @@ route_check = python3 scripts/check_route.py --log $(LAYOUT_DIR)/logs/final.log
 route-check: $(LAYOUT_DIR)/final.odb
 	$(route_check) --reports $(LAYOUT_DIR)/reports
 
-# show that the gate fails on a report with a negative slack
+# show that the gate fails on bounds that the layout misses: the routed layout re-timed with the
+# clock crossing (func) and the rst_dsp_n paths (shift) bounded to 5 ps, each of which must fail it,
+# and a summary that lacks a scene's line over every path group
 route-check-bad: $(LAYOUT_DIR)/final.odb
 	rm -rf build/route-bad
-	cp -r $(LAYOUT_DIR)/reports build/route-bad
-	echo "final func_slow clk_dsp setup: WNS -1.0 ps, TNS -1.0 ps, 1 failing endpoints" >> build/route-bad/final_timing.txt
-	! $(route_check) --reports build/route-bad
+	mkdir -p build/route-bad
+	cp -r $(LAYOUT_DIR)/reports build/route-bad/reports
+	LAYOUT_DIR=build/route-bad BAD_DB=$(LAYOUT_DIR)/final.odb BAD_SPEF=$(LAYOUT_DIR)/spey_dpc_slow.spef \
+	  $(PNR) scripts/route_bad_timing.tcl > build/route-bad/retime.log 2>&1 || { tail -n 20 build/route-bad/retime.log; exit 1; }
+	! $(route_check) --reports build/route-bad/reports > build/route-bad/check.log
+	cat build/route-bad/check.log
+	grep -q "FAIL route_slack: setup func_slow path_delay" build/route-bad/check.log
+	grep -q "FAIL route_slack: setup shift_slow path_delay" build/route-bad/check.log
+	grep -v "^final shift_fast all hold" build/route-bad/reports/final_timing.txt > build/route-bad/cut_timing.txt
+	mkdir -p build/route-bad/cut && cp build/route-bad/reports/final_drc.rpt build/route-bad/cut/
+	mv build/route-bad/cut_timing.txt build/route-bad/cut/final_timing.txt
+	! $(route_check) --reports build/route-bad/cut > build/route-bad/cut.log
+	grep -q "no line over every path group for shift_fast hold" build/route-bad/cut.log
 
 # where the area of the routed layout goes, by class, unit and region
 area-record:

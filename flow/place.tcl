@@ -52,31 +52,23 @@ switch $stage {
     detailed_placement
     check_placement
 
-    # report timing by clock
+    # report setup timing over every path, then by path group (settings, report_timing_summary)
     estimate_parasitics -placement
     set report_dir $::env(LAYOUT_DIR)/reports
     file mkdir $report_dir
     set summary [open $report_dir/placed_timing.txt w]
-    foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
-      set worst ""
-      set total 0.0
-      set failing 0
-      foreach path [find_timing_paths -path_group $clock -group_path_count 1000000 \
-          -endpoint_path_count 1 -sort_by_slack] {
-        set slack [get_property $path slack]
-        if {$worst eq ""} {
-          set worst [format %.1f $slack]
-        }
-        if {$slack < 0} {
-          set total [expr {$total + $slack}]
-          incr failing
-        }
+    foreach group [concat all [sta::path_group_names]] {
+      set options [expr {$group eq "all" ? {} : [list -path_group [list $group]]}]
+      set figures [side_summary max $options]
+      if {$figures eq ""} {
+        continue
       }
-      set line [format "%s: WNS %s ps, TNS %.1f ps, %d failing endpoints" $clock $worst $total $failing]
+      set name [string map {" " _} $group]
+      set line [format "placed %s setup: %s" $name $figures]
       puts $line
       puts $summary $line
-      report_checks -path_group $clock -group_path_count 5 -format full_clock -digits 1 \
-        -fields {slew capacitance fanout} > $report_dir/placed_$clock.txt
+      report_checks -path_delay max {*}$options -group_path_count 5 -format full_clock -digits 1 \
+        -fields {slew capacitance fanout} > $report_dir/placed_$name.txt
     }
     close $summary
     report_design_area

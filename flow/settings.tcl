@@ -289,29 +289,52 @@ proc mean_arrival {pins scene} {
   expr {$count ? $sum / $count : 0.0}
 }
 
-# WNS, TNS and failing endpoints of setup and hold, by mode, corner and path group
+# WNS, TNS and failing endpoints of one side, over the paths that find_timing_paths takes with the
+# given options (a scene, a path group); an end that several groups time counts once, at its worst
+proc side_summary {side options} {
+  set worst [find_timing_paths -path_delay $side {*}$options \
+    -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+  if {![llength $worst]} {
+    return ""
+  }
+  set ends [dict create]
+  foreach path [find_timing_paths -path_delay $side {*}$options \
+      -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+    set end [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    if {![dict exists $ends $end] || $slack < [dict get $ends $end]} {
+      dict set ends $end $slack
+    }
+  }
+  set total 0.0
+  foreach slack [dict values $ends] {
+    set total [expr {$total + $slack}]
+  }
+  format "WNS %.1f ps, TNS %.1f ps, %d failing endpoints" [get_property [lindex $worst 0] slack] $total [dict size $ends]
+}
+
+# WNS, TNS and failing endpoints of setup and hold, by mode and corner: first over every path
+# (group "all"), then for each path group that the timer has. The groups are the clocks, "path
+# delay" (every path that set_max_delay bounds: the crossings between the clocks and the paths
+# from rst_dsp_n), "asynchronous" (recovery and removal) and "gated clock"; a space in a name
+# becomes "_".
 proc report_timing_summary {stage} {
   global timing_scenes
   set summary [open $::env(LAYOUT_DIR)/reports/${stage}_timing.txt w]
   foreach mode [dict keys $timing_scenes] {
     set_mode $mode
-    set groups [concat [lsort [lmap clock [all_clocks] {get_name $clock}]] asynchronous]
     foreach scene [mode_scenes $mode] {
-      foreach group $groups {
+      foreach group [concat all [sta::path_group_names]] {
+        set options [list -scenes $scene]
+        if {$group ne "all"} {
+          lappend options -path_group [list $group]
+        }
         foreach {side check} {max setup min hold} {
-          set worst [find_timing_paths -scenes $scene -path_group $group -path_delay $side \
-            -group_path_count 1 -endpoint_path_count 1]
-          if {![llength $worst]} {
+          set figures [side_summary $side $options]
+          if {$figures eq ""} {
             continue
           }
-          set total 0.0
-          set failing [find_timing_paths -scenes $scene -path_group $group -path_delay $side \
-            -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
-          foreach path $failing {
-            set total [expr {$total + [get_property $path slack]}]
-          }
-          set line [format "%s %s %s %s: WNS %.1f ps, TNS %.1f ps, %d failing endpoints" $stage $scene \
-            [string map {" " _} $group] $check [get_property [lindex $worst 0] slack] $total [llength $failing]]
+          set line [format "%s %s %s %s: %s" $stage $scene [string map {" " _} $group] $check $figures]
           puts $line
           puts $summary $line
         }

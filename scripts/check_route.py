@@ -7,6 +7,10 @@ from pathlib import Path
 
 TIMING = re.compile(r"^final (\w+)_(\w+) (\S+) (setup|hold): WNS (-?[0-9.]+) ps, TNS (-?[0-9.]+) ps, (\d+) failing endpoints$")
 
+# Every scene of the layout (flow settings, timing_scenes) must give its worst setup and hold slack over
+# every path group, the line of group "all"; each path group of the timer has a line of its own as well.
+SCENES = ["func_slow", "func_typical", "func_fast", "shift_slow", "shift_fast"]
+
 
 # read the project's own rows of the pending list
 def pending_keys(path):
@@ -35,6 +39,7 @@ def main():
         print(f"route check: {timing} is missing")
         return 1
     scenes = 0
+    whole = set()
     for line in timing.read_text().splitlines():
         if not line.strip():
             continue
@@ -43,11 +48,17 @@ def main():
             print(f"route check: unparsed line in {timing}: {line}")
             return 1
         scenes += 1
-        mode, corner, clock, kind, wns = match.group(1), match.group(2), match.group(3), match.group(4), float(match.group(5))
+        mode, corner, group, kind, wns = match.group(1), match.group(2), match.group(3), match.group(4), float(match.group(5))
+        if group == "all":
+            whole.add((f"{mode}_{corner}", kind))
         if wns < 0:
-            misses.append(("route_slack", f"{kind} {mode} {corner} {clock}: WNS {wns} ps"))
+            misses.append(("route_slack", f"{kind} {mode}_{corner} {group}: WNS {wns} ps"))
     if scenes == 0:
         print(f"route check: no timing lines in {timing}")
+        return 1
+    absent = [f"{scene} {kind}" for scene in SCENES for kind in ("setup", "hold") if (scene, kind) not in whole]
+    if absent:
+        print(f"route check: no line over every path group for {', '.join(absent)} in {timing}")
         return 1
     print(f"route check: {scenes} timing lines read")
 

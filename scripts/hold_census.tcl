@@ -73,7 +73,7 @@ if {[file exists $summary]} {
 foreach mode [dict keys $timing_scenes] {
   set_mode $mode
   foreach scene [mode_scenes $mode] {
-    set worst [get_property [lindex [find_timing_paths -scenes $scene -path_delay min -group_path_count 1 \
+    set worst [get_property [lindex [find_timing_paths -scenes $scene -path_delay min -group_path_count 1 -sort_by_slack \
       -endpoint_path_count 1] 0] slack]
     set line [format "  %s hold WNS %.1f ps in this session" $scene $worst]
     if {[dict exists $reported $scene]} {
@@ -827,7 +827,7 @@ if {$remove} {
           set worst $slack
         }
       }
-      set design [get_property [lindex [find_timing_paths -scenes $scene -path_delay min -group_path_count 1 \
+      set design [get_property [lindex [find_timing_paths -scenes $scene -path_delay min -group_path_count 1 -sort_by_slack \
         -endpoint_path_count 1] 0] slack]
       say [format "  %-14s %5d ends under the bar, worst %.1f ps, design hold WNS %.1f ps" $scene $short $worst $design]
     }
