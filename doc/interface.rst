@@ -163,6 +163,9 @@ in FRAMING_ERRORS, and the slab being received is dropped, in these cases:
      - The completed slab is kept. The beat is discarded, and the block
        discards beats until the next ``s_axis_tuser``.
 
+A beat counts at most one framing error. A beat with ``s_axis_tuser`` and
+``s_axis_tlast`` both high is beat 0 with a wrong ``s_axis_tlast``.
+
 A dropped slab never reaches the output. Only complete slabs are processed,
 so a reset or a disable in mid-slab costs the rest of that slab and nothing
 later.
@@ -170,9 +173,11 @@ later.
 ``s_axis_tready`` is low while the data path is in reset, while no enable is
 in effect, during a drain, and while the slab buffer has no room for the next
 row. With the output stream free to flow, the block accepts one beat every
-cycle. Every ingress input goes straight into a register at the port, so a
-beat reaches the framing checks one cycle after its handshake, and
-``s_axis_tready`` does not depend on ``s_axis_tvalid`` in the same cycle.
+cycle. Every ingress input goes straight into a register at the port, and
+``s_axis_tready`` does not depend on ``s_axis_tvalid`` in the same cycle. A
+beat reaches the framing checks and the counters one cycle after its
+handshake, or later while the slab buffer has no room for its row. A drain or
+a data path reset discards a beat still waiting, unchecked.
 
 Egress stream
 -------------
@@ -212,8 +217,8 @@ Throughput and latency
 
 With ``LANES`` = L hypothesis lanes the block takes one cell every
 96 x 12 / L cycles of ``clk_dsp``, so the planned L = 12 keeps up with an
-input beat every cycle. The order of cells is kept. At L = 12 the first beat of a cell
-leaves the block no later than 600 cycles after the cell's slab was complete
+input beat every cycle. The order of cells is kept. At L = 12 the first beat of a slab
+leaves the block no later than 600 cycles after the slab was complete
 at the input, while the output stream is not stalled. With fewer lanes the
 ingress can run up to a whole slab ahead of the read side, so the bound does
 not apply there. The bound is for testbench watchdogs, and it is not a figure
@@ -252,7 +257,10 @@ CTRL.ENABLE is 0 and STATUS.IDLE is 1.
        [8] DSP_RESET: sticky, set while the data path reset is seen, cleared
        by writing 1. ``rst_fab_n`` takes priority over the set.
        IDLE and RUNNING follow the data path within four ``clk_fab``
-       cycles, and read 0 in the first cycles after ``rst_fab_n``.
+       cycles, and read 0 in the first cycles after ``rst_fab_n``. While
+       the data path is in reset, IDLE reads 1 and RUNNING 0. A read returns
+       DSP_RESET as the ``clk_fab`` edge that ends its address phase leaves
+       it.
    * - 0x008
      - SHIFT
      - RW, config
@@ -308,7 +316,8 @@ an OKAY response. Read data appears in the data phase from a register.
 Every transfer completes without wait states, except a write to PAIR[k]. That
 write takes one wait state, in which FIRST and SECOND are checked, because
 the response comes from a register and the channels arrive only with the
-write data.
+write data. A PAIR write refused for its size, its address or the
+configuration lock gets its ERROR without the wait state.
 
 A transfer gets a two-cycle ERROR response (``ahb_hreadyout`` low with
 ``ahb_hresp`` high, then both high) and changes nothing in these cases:
@@ -350,7 +359,7 @@ Requests that meet on one address or resource have these outcomes:
      - The bit stays set.
    * - A write of CTRL.ENABLE = 1 during a drain
      - The write is kept. The enable takes effect once the drain has
-       finished and STATUS.IDLE is 1.
+       finished, and STATUS.IDLE need not read 1 in between.
    * - A config write in the cycle after CTRL.ENABLE is written 1
      - ERROR, because CTRL.ENABLE is already 1.
    * - Correction reads, cell loads and ingress writes on one slab memory in
@@ -362,16 +371,21 @@ Requests that meet on one address or resource have these outcomes:
 Enable and drain
 ----------------
 
-Writing CTRL.ENABLE = 1 starts the data path within a few ``clk_dsp``
-cycles, once STATUS.IDLE is 1. STATUS.RUNNING then reads 1 and the ingress
-waits for a start of range bin.
+Writing CTRL.ENABLE = 1 starts the data path: ``s_axis_tready`` rises no
+later than eight ``clk_dsp`` cycles after the later of the ``clk_fab`` edge
+that ends the write and the end of a drain. STATUS.RUNNING then reads 1 and
+the ingress waits for a start of range bin.
 
 When CTRL.ENABLE falls, ``s_axis_tready`` falls no later than eight
 ``clk_dsp`` cycles after the ``clk_fab`` edge that ends the write, and the
-data path drains. A cell whose
+data path drains. The drain starts no later than eight ``clk_dsp`` cycles
+after the ``clk_fab`` edge that ends the write, and no first beat is
+presented after it starts. A cell whose
 first beat has been presented (``m_axis_tvalid`` high on its beat 0) is sent
 to its end. Every other cell, whether received or partly processed, is
-discarded. The end of the drain clears all slab buffer ownership and returns
+discarded. The drain ends no later than 96 x 12 / L + 64 ``clk_dsp`` cycles
+after the later of the write and the handshake of the last beat of the cell
+being sent. The end of the drain clears all slab buffer ownership and returns
 every bank pointer to bank 0, and STATUS.IDLE then reads 1. A new enable
 takes effect only after that, so a quick re-enable cannot overwrite a cell
 that is still being sent. The next output begins with a start of range bin.
@@ -387,8 +401,9 @@ Resets
      - Outcome
    * - Both, at power-up
      - Every register with a reset value takes it. SLOT_TIME and PAIR are
-       unknown until written. STATUS.DSP_RESET reads 1 if ``rst_dsp_n`` was
-       still low when ``rst_fab_n`` rose. ``rst_fab_n`` must stay low for at
+       unknown until written. STATUS.DSP_RESET reads 1 if the register port
+       still sees the data path reset at the first ``clk_fab`` edge with
+       ``rst_fab_n`` high. ``rst_fab_n`` must stay low for at
        least two ``clk_fab`` cycles with ``clk_dsp`` running, which settles
        the counter handshake. Any later ``rst_fab_n`` may last one cycle.
    * - ``rst_fab_n`` alone
@@ -400,7 +415,9 @@ Resets
        normally, because the reset is synchronous. The counter copies are
        refilled only by a handshake that starts after the reset, so a counter
        read in the first six cycles after ``rst_fab_n`` rises returns 0,
-       whatever the length of the reset.
+       whatever the length of the reset. From the sixteenth cycle on, a read
+       shows a value at most 16 ``clk_fab`` cycles old. A write whose data
+       phase ``rst_fab_n`` cuts may or may not take effect.
    * - ``rst_dsp_n`` alone
      - The whole data path resets at the next ``clk_dsp`` edge:
        ``s_axis_tready`` and ``m_axis_tvalid`` fall, every cell in the block
