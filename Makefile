@@ -60,8 +60,10 @@ route-check: $(LAYOUT_DIR)/final.odb
 	$(route_check) --reports $(LAYOUT_DIR)/reports
 
 # show that the gate fails on bounds that the layout misses: the routed layout re-timed with the
-# clock crossing (func) and the rst_dsp_n paths (shift) bounded to 5 ps, each of which must fail it,
-# and a summary that lacks a scene's line over every path group
+# clock crossing (func) and the rst_dsp_n paths (shift) bounded to 5 ps, each of which must fail it
+# (the timer files the crossing under "path delay" and the reset paths, which end at the
+# synchronizer's asynchronous reset, under "path delay" or "asynchronous"), and a summary that lacks
+# a scene's line over every path group
 route-check-bad: $(LAYOUT_DIR)/final.odb
 	rm -rf build/route-bad
 	mkdir -p build/route-bad
@@ -71,7 +73,7 @@ route-check-bad: $(LAYOUT_DIR)/final.odb
 	! $(route_check) --reports build/route-bad/reports > build/route-bad/check.log
 	cat build/route-bad/check.log
 	grep -q "FAIL route_slack: setup func_slow path_delay" build/route-bad/check.log
-	grep -q "FAIL route_slack: setup shift_slow path_delay" build/route-bad/check.log
+	grep -E -q "FAIL route_slack: setup shift_slow (path_delay|asynchronous)" build/route-bad/check.log
 	grep -v "^final shift_fast all hold" build/route-bad/reports/final_timing.txt > build/route-bad/cut_timing.txt
 	mkdir -p build/route-bad/cut && cp build/route-bad/reports/final_drc.rpt build/route-bad/cut/
 	mv build/route-bad/cut_timing.txt build/route-bad/cut/final_timing.txt
@@ -98,11 +100,13 @@ equiv-routed: $(LAYOUT_DIR)/final.odb
 # what continuous integration runs
 # The simulations need no layout, so they run beside synthesis and the layout. In the layout chain
 # the synthesized netlist's proof and the early sign-off of the placed design run beside routing. Each line is marked with its target
-# and each target's time is printed. The routed netlist's proof against the RTL ends the chain.
+# and each target's time is printed. The routed gate follows, then its planted faults beside the
+# routed netlist's proof against the RTL.
 CI_CHECKS = model-check unit bench-four-state function
 CI_PLACE = synth layout layout-check layout-check-bad
 CI_BESIDE = equiv-built early-placed
-CI_ROUTED = route-check route-check-bad equiv-routed
+CI_ROUTED = route-check
+CI_ROUTED_BESIDE = route-check-bad equiv-routed
 ci_target = start=$$(date +%s); $(MAKE) --no-print-directory -j1 $(1) 2>&1 | sed -u "s/^/[$(1)] /" \
   && echo "ci: $(1) took $$(( $$(date +%s) - start )) s"
 
@@ -117,7 +121,9 @@ ci-layout:
 	  ( for target in $(CI_BESIDE); do $(call ci_target,$$target) || exit 1; done ) & beside=$$!; \
 	  ( $(call ci_target,layout-final) ); routed=$$?; \
 	  wait $$beside || exit 1; test $$routed = 0 || exit 1; \
-	  for target in $(CI_ROUTED); do $(call ci_target,$$target) || exit 1; done
+	  for target in $(CI_ROUTED); do $(call ci_target,$$target) || exit 1; done; \
+	  pids=""; for target in $(CI_ROUTED_BESIDE); do ( $(call ci_target,$$target) ) & pids="$$pids $$!"; done; \
+	  for pid in $$pids; do wait $$pid || exit 1; done
 
 .PHONY: ci-checks ci-layout
 
