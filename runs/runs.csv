@@ -53,3 +53,9 @@ signoff-17,f1bf52c+,sign-off at 709 ps (release 4.0 layout of run fp-2; record),
 signoff-18,f1bf52c+,sign-off at 625 ps (release 4.0 layout of run fp-2; record),5.5,0,4.2,0,0,69515,95384,area-recovery.rst
 signoff-19,0c2a009,sign-off at 709 ps (release 4.0 run),60.1,0,4.2,0,0,69515,95384,area-recovery.rst
 signoff-20,0c2a009,sign-off at 625 ps (release 4.0 run),5.5,0,4.2,0,0,69515,95384,area-recovery.rst
+tie-1,1ccf453,placement (decision leaves -6 to +5; every path group in the summaries; ideal clocks at 625 ps),10.6,0,,,,69515,,decision-ties.rst
+tie-1,1ccf453,after the tree,-3.9,-4.7,8.0,,,69515,,decision-ties.rst
+tie-1,1ccf453,global route,2.0,0,8.0,0,,69515,,decision-ties.rst
+tie-1,1ccf453,final (release 4.1 layout),10.0,0,4.3,0,0,69515,99123,decision-ties.rst
+signoff-21,09c22e1,sign-off at 709 ps (release 4.1 layout of run tie-1; record),78.3,0,4.3,0,0,69515,99123,decision-ties.rst
+signoff-22,09c22e1,sign-off at 625 ps (release 4.1 layout of run tie-1; record),10.0,0,4.3,0,0,69515,99123,decision-ties.rst

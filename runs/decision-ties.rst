@@ -1,0 +1,150 @@
+Decision ties and the routed timing gate
+========================================
+
+Release 4.1 mends two faults of release 4.0 in one new layout: the decision
+gave a tie of the largest metric to the fold nearest zero, where the
+requirements (Decision and correction) ask for the lower fold, and the
+layout's timing summaries, which the routed gate of continuous integration
+reads, left out the paths that ``set_max_delay`` bounds. This record gives
+each fault, the test that showed it, the mend and the run of the new layout.
+
+Ties to the lower fold
+----------------------
+
+The compare tree keeps its left input on a tie at every node. In releases
+1.1 to 4.0 its leaves held the folds in the order 0, -1, +1, -2, ..., +5,
+-6, so of equal metrics the fold nearest zero won, and a cell whose twelve
+metrics are equal reported fold 0. The reference model, the vector
+generator, the unit bench and the testbench ranked ties the same way, so no
+run could see it. The requirement takes the numerically lowest of the tied
+folds, and such a cell must report -6.
+
+The mend puts the folds -6 to +5 on the leaves in order (``dpc_decide``),
+and the model (``TIE_ORDER``), the vector generator, the unit bench's golden
+and the testbench (``tie_rank``, as the locked testbench has it) rank ties
+lowest first. The generator's expectations for the constructed ties cells
+changed with the rule, and so did the four cells in which one fold leads
+another by exactly one: each leader is now the higher fold of its pair (+1
+over -1, 0 over -5, +5 over -6, +4 over +3), so that a tie would have gone
+the other way. ``python3 model/gen_cases.py`` then rewrote
+``tests/cases/folds/expected.hex`` and the ``ties`` vectors (input, metrics
+and expected outputs); every other case came out unchanged, the locked
+``workload`` vectors included.
+
+The test that fails before the mend is the ``ties`` run with the new
+vectors. On the release 4.0 RTL (commit 485bcd2, with the new model,
+vectors and locked testbench) it failed at the first tie::
+
+  [5228.166 ns] ties: MISMATCH output slab 1 (case slab 0) cell 0 beat 95:
+                tuser fold expected -6 got 0, metric expected 0 got 0
+  BENCH FAIL
+
+With the mended RTL (commit 671cb39) the same run passes (``BENCH PASS``,
+every cell of both slabs checked, then again after a data path reset and
+after a drain with tied cells in flight), and so does the ``folds`` run.
+``tests/test_model.py`` passes 11 of 11, after failing its vector check on
+the old vectors; the unit benches pass with their planted failures failing;
+and ``signoff run --only lock,design,bench,coverage,mutants`` passes: lock,
+design, all 16 bench items, line and branch coverage 99.6% and 99.6%,
+mutants 90.0% of all and 95.0% of control (the same three port-invisible
+survivors and one control survivor as in release 4.0).
+
+A second case of the rule: with slot times that are multiples of 16,384,
+folds four apart share every rotation and tie exactly. Cell 4 of the
+``ties`` vectors is such a tie of -3, +1 and +5 on the pairs with a
+quarter-loop difference, and it now expects -3.
+
+Why a new layout rather than an ECO. The order lives in the wiring from the
+lanes to the holding register and in the fold constants of the leaves, so a
+metal-only change would rewire the data inputs of the holding register's
+384 flops and re-tie the constants behind them. The flow rebuilds a layout
+from the committed files in about 20 minutes, so the change went in as a
+new run of release 4.0's flow. No ECO script or patch was written for it.
+Release 1.1's ECO, the last metal change of the decision, stays in
+``eco/release-1.1`` as it was.
+
+Every path group in the timing summaries
+----------------------------------------
+
+``report_timing_summary`` (flow settings) looped over the clocks and the
+group "asynchronous", and the placed stage over the clocks alone. The timer
+files every path that ``set_max_delay -ignore_clock_latency`` bounds under
+the group "path delay": both directions between ``clk_dsp`` and ``clk_fab``
+and the paths from ``rst_dsp_n``. A bound that failed would not reach the
+summary, so the routed gate (``make route-check``) would pass it and the run
+tables would leave it out; only a whole sign-off run would show it.
+
+Each summary now gives, for every scene and for setup and hold, a line over
+all paths (group ``all``, an end that several groups time counted once at
+its worst) and then one line for each path group that the timer has
+(``sta::path_group_names``). The placed stage does the same for setup. The
+routed gate fails unless every scene has its ``all`` line for both checks,
+and fails on any negative slack that ``signoff/pending`` does not list. The
+hold census takes each scene's worst slack by slack, where it had taken the
+first group's.
+
+``make route-check-bad`` now plants real failing bounds: it re-times the
+routed layout with its extracted parasitics (``scripts/route_bad_timing.tcl``)
+with the ``clk_fab`` to ``clk_dsp`` crossing bounded to 5 ps in the func
+mode and the ``rst_dsp_n`` paths bounded to 5 ps in the shift mode, writes
+the summary as the final stage does, and requires the gate to fail on each.
+On run tie-1's layout the gate failed with setup -604.4 ps at func_slow in
+"path delay" and -211.3 ps at shift_slow in "asynchronous" (the reset paths
+end at the synchronizer's asynchronous reset, a recovery check), 41 s for
+the re-time. It also fails on a summary from which one scene's ``all`` hold
+line was cut. Before this change the target appended a text line with a
+negative clock slack to a copy of the summary.
+
+Run tie-1
+---------
+
+Run tie-1 is the whole flow, synthesis to the final stage, on commit
+1ccf453 with 8 threads (21:32 to 21:53 UTC, 20 min 26 s). Stage figures
+are the flow's own at 625 ps and the slow corner, over all path groups.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Stage
+     - tie-1
+     - fp-2 (release 4.0)
+   * - Synthesis
+     - 84,464 cells, 455 clock gates
+     - 84,154 cells, 455 clock gates
+   * - Placement
+     - +10.6 ps
+     - +16.2 ps (fp-1's placement)
+   * - After the tree
+     - -3.9 ps, 6 ends
+     - -10.6 ps, 53 ends
+   * - Global route
+     - +2.0 ps; 274 tracks over the adjusted capacity, tightest 105%
+     - -11.0 ps; 1,066 tracks, 108%
+   * - Detailed route
+     - +9.5 ps, hold -1.8 ps (1 end)
+     - +5.3 ps
+   * - ECO
+     - +10.3 ps, hold +4.3 ps (FF)
+     - under the 10 ps aim after two rounds
+   * - Final (threshold recovery)
+     - +10.0 ps, hold +4.3 ps (FF), +7.5 ps (SS)
+     - +5.5 ps, hold +4.2 ps (FF)
+   * - "path delay", final, SS
+     - +15.6 ps (+94.9 ps before threshold recovery)
+     - not reported by the flow
+
+The bounded crossings kept +94.9 ps through routing and the ECO; the
+threshold recovery, which gives back slack above 20 to 60 ps, took them to
++15.6 ps, above the layout's worst. The routed netlist proves equal to the
+RTL (``make equiv-routed``, 46 s). The router's checker finds no marker and
+no antenna fault.
+
+``make area-record`` on tie-1: standard cells without taps and fill
+18,078.0 um2 (release 4.0: 17,682.4 um2), 99,123 cells, 1,497 hold buffers
+(1,115), 455 clock gates, 1,974 tree buffers and inverters (1,927),
+10,333 repair buffers and 4,890 remapped gates. Synthesis gives 310 more
+cells than release 4.0's; the rest of the growth is repair and hold
+buffers, in a flow that did not change. The area is 17.1 um2 (0.09%) above
+release 3.0's 18,060.9 um2, release 4.0's target for the placed cells, so
+that target is not met in release 4.1. The die is unchanged.
