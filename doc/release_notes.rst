@@ -1,6 +1,68 @@
 Release notes
 =============
 
+Release 4.1
+-----------
+
+Release 4.1 mends the decision's tie rule and the layout's timing
+summaries, in a new layout on release 4.0's outline, pins, spare group
+count and clocks. Results differ from release 4.0 only in cells whose
+largest metric several folds share.
+
+What changed
+~~~~~~~~~~~~
+
+- Decision: of folds that share the largest metric the lowest is
+  reported, as the requirements ask (Interface, Egress stream). Releases
+  1.1 to 4.0 reported the fold nearest zero, so a cell whose twelve metrics
+  are equal reported 0 where it now reports -6. The model, the vector
+  generator, the ``folds`` and ``ties`` vectors, the unit bench and the
+  testbench follow the rule; the ``ties`` run fails on the release 4.0 RTL.
+- Every timing summary of the layout gives, for each scene, the worst
+  setup and hold slack over all paths and by every path group, the bounded
+  clock crossings and ``rst_dsp_n`` paths included, and the routed gate of
+  ``make ci`` fails on any of them. ``make route-check-bad`` re-times the
+  routed layout with a crossing and the reset paths bounded to 5 ps and
+  must fail on each.
+- The Interface specification corrects four statements and gives eight
+  rules that it left out (ingress slice, latency bound, STATUS and
+  DSP_RESET, enable and drain bounds, framing, PAIR refusals, writes cut by
+  ``rst_fab_n``, counter reads after it). The block's behaviour there is
+  unchanged.
+- Release 1.1's ECO files are kept in ``eco/release-1.1``, outside the
+  build.
+
+Figures of release 4.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+From sign-off runs signoff-21 (709 ps) and signoff-22 (625 ps) and the own
+checks on the layout of run tie-1 (final.def e1bac68f...), runs, Decision
+ties and the routed timing gate.
+
+- Setup +78.3 ps at 709 ps and +10.0 ps at 625 ps (slow corner, both
+  modes), hold +4.3 ps (FF) and +7.5 ps (SS), port registers 12.1 ps from
+  the mean (sign-off) and 12.1 ps (SS), 9.3 ps (FF) (own check).
+- Die 71,876 um2 (goal 72,000), placed standard-cell area 18,078.0 um2,
+  17.1 um2 above release 4.0's target of 18,060.9 um2 (not met), 99,123
+  placed cells, 1,497 hold buffers.
+- Standard cells at full load 56.31 mW at 709 ps and 63.80 mW at 625 ps
+  (goals 59.0 and 66.9 mW), block estimates 128.3 and 145.5 mW, idle 5.4%
+  and 5.3%, partial load 29.5% and 29.4%. Sign-off reads 175.7 and
+  199.1 mW.
+- SLVT 8.2% of cells, 97.9% of flops behind a clock gate, IR drop 0.92% at
+  709 ps and 1.04% at 625 ps (worst rail), 0 router markers.
+
+Open
+~~~~
+
+- Placed standard-cell area 17.1 um2 above release 4.0's target.
+- The flow's port timing against sign-off's was not compared again on this
+  layout (41 to 54 ps pessimistic on outputs in release 4.0).
+- No register tells release 4.1 from release 4.0 (E2). Open items of
+  earlier releases stand (E4, the locked cell limit at twice the
+  specification's, three port-invisible mutant survivors and one
+  undecided property, the views check's 10 ps allowance).
+
 Release 4.0
 -----------
 
