@@ -148,3 +148,59 @@ cells than release 4.0's; the rest of the growth is repair and hold
 buffers, in a flow that did not change. The area is 17.1 um2 (0.09%) above
 release 3.0's 18,060.9 um2, release 4.0's target for the placed cells, so
 that target is not met in release 4.1. The die is unchanged.
+
+Sign-off of release 4.1
+-----------------------
+
+All runs below used run tie-1's layout in one build folder; the flow files
+are those of commit 1ccf453 throughout, and later commits up to 7df22d4
+change the continuous integration target, documents and records only.
+
+``make signoff SIGNOFF_FLAGS=--record`` on commit 09c22e1 (22:01 to 00:16
+UTC) ran both sign-off runs with ``--record``, which wrote
+``runs/signoff.csv``, then every own check, the hand-off, its planted faults
+and the port slack section. The hand-off and the port slack section were
+built while commit 7df22d4 was checked out with ``README.rst`` being
+edited, so both name ``7df22d4+dirty``; no file that they read was
+uncommitted.
+
+- signoff-21 (709 ps, ``signoff/spey_dpc.toml``): SIGNOFF PASS, 28 checks
+  passed, record not compared (written). Setup +78.3 ps (SS, ``ahb_haddr[3]``
+  to ``u_regs.ahb_hrdata[6]``), hold +4.3 ps (FF), +7.5 ps (SS), port
+  registers 12.1 ps, IR VDD 0.92% and VSS 0.50%, power 175.7 mW (goal
+  177.7), standard cells 56.34 mW (goal 58.3), cell area 18,078.0 um2,
+  99,123 placed cells, 84,464 synthesized.
+- signoff-22 (625 ps, ``signoff/spey_dpc_1600.toml``): SIGNOFF PASS, 28
+  checks passed. Setup +10.0 ps (SS, ``slab_slice[1].u_slice.first_index_local[0]``
+  to ``first_candidate``), the same hold and skew, IR VDD 1.04% and VSS
+  0.56%, power 199.1 mW (goal 201.6), standard cells 63.82 mW (goal 66.1).
+- Own checks (``make -k checks``): SLVT 8.2% of 99,123 cells; 97.9% of
+  25,355 flops gated; port registers within 12.1 ps (SS) and 9.3 ps (FF);
+  standard cells 56.31 mW at 709 ps and 63.80 mW at 625 ps, idle 5.4% and
+  5.3%, partial load 29.5% and 29.4%; four-state reset check on the RTL and
+  on the netlist; scan shift through 16 chains; power breakdown matching
+  the timer (56.31 mW).
+- Hand-off: check_views PASS; ``make handoff-bad`` failed on every planted
+  fault; ``make port-slack-table-bad`` failed on both; ``make
+  port-slack-table`` wrote ``doc/port_slack.rst``.
+
+Then ``signoff run --release`` with the recorded figures:
+
+- signoff-23 (709 ps), started on commit 8bcf9d4::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS spey_dpc: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+- signoff-24 (625 ps), on commit 7df22d4::
+
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS spey_dpc_1600: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+Release 4.1 is tagged v4.1 on commit 7df22d4. Not run for release 4.1: a
+release run of ``make signoff`` on a clean checkout (a clean build of the
+same flow was started and stopped during placement), ``make checks-bad``,
+``scripts/compare_slacks.py`` on the new layout, and the four-state ``ties``
+run (the ``ties`` run is in the sign-off bench, two-state).

@@ -59,3 +59,5 @@ tie-1,1ccf453,global route,2.0,0,8.0,0,,69515,,decision-ties.rst
 tie-1,1ccf453,final (release 4.1 layout),10.0,0,4.3,0,0,69515,99123,decision-ties.rst
 signoff-21,09c22e1,sign-off at 709 ps (release 4.1 layout of run tie-1; record),78.3,0,4.3,0,0,69515,99123,decision-ties.rst
 signoff-22,09c22e1,sign-off at 625 ps (release 4.1 layout of run tie-1; record),10.0,0,4.3,0,0,69515,99123,decision-ties.rst
+signoff-23,8bcf9d4,sign-off at 709 ps (release 4.1; --release against the record),78.3,0,4.3,0,0,69515,99123,decision-ties.rst
+signoff-24,7df22d4,sign-off at 625 ps (release 4.1; --release against the record),10.0,0,4.3,0,0,69515,99123,decision-ties.rst
