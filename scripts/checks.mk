@@ -152,7 +152,7 @@ check-reset4: reset-check-rtl reset-check-netlist
 # The data path's output valid loses its data input, so its flop holds X.
 check-reset4-bad: $(CHECK_DIR)/inputs/synth.v
 	@mkdir -p $(CHECK_DIR)/bad
-	$(PYTHON) scripts/netlist_cut.py $< $(CHECK_DIR)/bad/reset.v 'u_egress.m_axis_tvalid$$_DFF_P_' D
+	$(PYTHON) scripts/netlist_cut.py $< $(CHECK_DIR)/bad/reset.v 'u_egress.u_port.m_axis_tvalid$$_DFF_P_' D
 	$(call expect_failure,check-reset4,$(MAKE) --no-print-directory reset-check-netlist \
 	  RESET_CHECK_NETLIST=$(CHECK_DIR)/bad/reset.v RESET_CHECK_NAME=bad)
 
