@@ -199,8 +199,29 @@ Then ``signoff run --release`` with the recorded figures:
     SIGNOFF PASS spey_dpc_1600: 29 passed; not applicable: frozen, antenna,
     rebuilt, levels, faults
 
-Release 4.1 is tagged v4.1 on commit 7df22d4. Not run for release 4.1: a
-release run of ``make signoff`` on a clean checkout (a clean build of the
-same flow was started and stopped during placement), ``make checks-bad``,
-``scripts/compare_slacks.py`` on the new layout, and the four-state ``ties``
-run (the ``ties`` run is in the sign-off bench, two-state).
+Release 4.1 is tagged v4.1 on commit 7df22d4.
+
+``.ci/run`` on a clean checkout of commit 6707aed, alone on the machine,
+with ``env -i`` and an empty ``HOME`` (00:44 to 01:11 UTC): exit 0 after
+1,580 s. It rebuilt run tie-1's layout byte for byte (final.def
+e1bac68f...). Target times: synthesis 70 s, placement 41 s, the layout to
+the final stage 1,290 s, the early sign-off of the placed design 178 s
+beside it, the sign-off bench with coverage and mutants 275 s and the unit
+benches 257 s in the simulation chain, route-check 4 s, then
+route-check-bad 103 s and the routed netlist's proof 156 s side by side.
+
+Not run for release 4.1: a release run of ``make signoff`` on a clean
+checkout (one was started on commit 09c22e1 and stopped in its clock tree
+stage, because its sign-off would have compared release 4.0's recorded
+figures), ``scripts/compare_slacks.py`` on the new layout, and the
+four-state ``ties`` run (the ``ties`` run is in the sign-off bench,
+two-state).
+
+``make checks-bad`` on run tie-1's layout first stopped at the reset
+check's planted fault: it named the flop ``u_egress.m_axis_tvalid``, which
+release 3.0 moved into ``u_egress.u_port``, and the netlist cutter refused
+the name, so that fault had not been planted since release 3.0 (the target
+failed; it never passed). With the flop's present name every check failed
+on its bad input (SLVT, gating, port skew, power, the four-state reset
+check with ``m_axis_tvalid`` unknown after reset, scan shift, IR sources,
+power breakdown), 01:26 to 01:34 UTC.
