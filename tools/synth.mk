@@ -15,13 +15,14 @@ SYNTH_ACTIVITY = $(SYNTH_DIR)/activity/workload_ports.vcd
 SYNTH_INPUTS = $(SYNTH_FILES) $(SYNTH_SCRIPT) $(SYNTH_ACTIVITY) $(wildcard constraints/spey_dpc_*.sdc) $(SYNTH_KIT)
 
 # Sum the inputs on every call but rewrite the stamp only when a sum differs, so that a new date
-# alone (a checkout, a touch) starts no synthesis.
+# alone (a checkout, a touch) starts no synthesis. Each call sums into a file of its own and only a
+# renaming replaces the stamp, so that two makes at once (the routed checks in CI) cannot clash.
 $(SYNTH_DIR)/inputs.sha256: $(SYNTH_ACTIVITY) FORCE
 	@mkdir -p $(@D)
 	@test -n "$(SYNTH_FILES)" || { echo "synthesis: no RTL files (design.json)"; exit 1; }
-	@sha256sum $(SYNTH_INPUTS) > $@.new
-	@printf 'version %s\nfiles %s\n' "$(SYNTH_VERSION)" "$(SYNTH_FILES)" >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synthesis: inputs changed"; fi
+	@new=$@.new.$$$$; { sha256sum $(SYNTH_INPUTS) \
+	  && printf 'version %s\nfiles %s\n' "$(SYNTH_VERSION)" "$(SYNTH_FILES)"; } > $$new || { rm -f $$new; exit 1; }; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "synthesis: inputs changed"; fi
 
 # Inline the shared file, so that the copy stands alone beside the netlist.
 $(SYNTH_DIR)/spey_dpc.v $(SYNTH_DIR)/spey_dpc.sdc &: $(SYNTH_DIR)/inputs.sha256
@@ -45,8 +46,8 @@ SYNTH_ACTIVITY_INPUTS = $(SYNTH_ACTIVITY_FILES) $(wildcard tests/cases/workload/
 
 $(SYNTH_ACTIVITY_DIR)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(SYNTH_ACTIVITY_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum $(SYNTH_ACTIVITY_INPUTS) > $$new || { rm -f $$new; exit 1; }; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(SYNTH_ACTIVITY): $(SYNTH_ACTIVITY_DIR)/inputs.sha256
 	@echo "synthesis: workload activity of the RTL"
