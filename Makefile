@@ -101,7 +101,7 @@ equiv-routed: $(LAYOUT_DIR)/final.odb
 # The simulations need no layout, so they run beside synthesis and the layout. In the layout chain
 # the synthesized netlist's proof and the early sign-off of the placed design run beside routing. Each line is marked with its target
 # and each target's time is printed. The routed gate follows, then its planted faults beside the
-# routed netlist's proof against the RTL.
+# routed netlist's proof against the RTL; CI fails once both have ended, if either failed.
 CI_CHECKS = model-check unit bench-four-state function
 CI_PLACE = synth layout layout-check layout-check-bad
 CI_BESIDE = equiv-built early-placed
@@ -123,7 +123,7 @@ ci-layout:
 	  wait $$beside || exit 1; test $$routed = 0 || exit 1; \
 	  for target in $(CI_ROUTED); do $(call ci_target,$$target) || exit 1; done; \
 	  pids=""; for target in $(CI_ROUTED_BESIDE); do ( $(call ci_target,$$target) ) & pids="$$pids $$!"; done; \
-	  for pid in $$pids; do wait $$pid || exit 1; done
+	  failed=0; for pid in $$pids; do wait $$pid || failed=1; done; test $$failed = 0
 
 .PHONY: ci-checks ci-layout
 

@@ -69,10 +69,12 @@ layout-views: $(VIEW_DIR)/spey_dpc.lef
 FORCE:
 
 # hash a stage's inputs, keeping the old stamp when nothing changed
+# Two makes may hash the same stage at once (CI runs the routed checks side by side), so each
+# writes a file of its own and only a renaming, which is atomic, replaces the stamp.
 $(LAYOUT_DIR)/%.hash: FORCE
 	@mkdir -p $(@D)
-	@{ echo '$(PNR)'; sha256sum $($*_inputs); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "layout: $* inputs changed"; fi
+	@new=$@.new.$$$$; { echo '$(PNR)'; sha256sum $($*_inputs); } > $$new || { rm -f $$new; exit 1; }; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "layout: $* inputs changed"; fi
 
 define layout_stage
 $(LAYOUT_DIR)/$(1).hash: $$($(1)_inputs)
