@@ -1,7 +1,7 @@
 # testbench runs
 
 BENCH_TOP = spey_dpc_tb
-BENCH_TESTS = workload idle quarter stalls rst_dsp rst_fab disable framing ahb folds shifts
+BENCH_TESTS = workload idle quarter stalls rst_dsp rst_fab disable framing ahb folds shifts ties
 BENCH_PERIOD_NS = 0.709
 BENCH_SEED ?= 1
 BENCH_BUILD ?= build/bench
