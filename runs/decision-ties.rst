@@ -225,3 +225,68 @@ failed; it never passed). With the flop's present name every check failed
 on its bad input (SLVT, gating, port skew, power, the four-state reset
 check with ``m_axis_tvalid`` unknown after reset, scan shift, IR sources,
 power breakdown), 01:26 to 01:34 UTC.
+
+After the release: CI, the port timing comparison, the four-state ties run
+--------------------------------------------------------------------------
+
+The landing's CI run on commit acfb1f2 failed after 1,470 s, in its last
+step, where the routed gate's planted faults (``route-check-bad``) and the
+routed netlist's proof (``equiv-routed``) run side by side::
+
+    [route-check-bad] mv: cannot stat 'build/synth/activity/inputs.sha256.new': No such file or directory
+    [route-check-bad] make[2]: *** [tools/synth.mk:49: build/synth/activity/inputs.sha256] Error 1
+    [route-check-bad] make[2]: *** Deleting file 'build/synth/activity/inputs.sha256'
+    [equiv-routed] synthesis: workload activity of the RTL
+    [equiv-routed] tb/models/asap7_icg.sv:0: error: cannot read this file
+
+Both targets depend on the final database, so both makes walk the chain
+down to the stamps that hold the sums of each stage's inputs, and every
+stamp rule wrote its sums to one shared temporary name (``STAMP.new``).
+One make removed or renamed the other's file: ``mv`` failed, make deleted
+the stamp, and the other make found its stamp rewritten and started the
+workload trace and synthesis again; CI then ended with that job still
+running (the last error is from its checkout being removed under it). The
+lone ``.ci/run`` on commit 6707aed had met the same race without failing:
+in its checkout the synthesis stamp and netlist were rewritten at 01:08:51
+to 01:09:47 UTC, during those two targets, which is why they took 103 s and
+156 s there. The layout was not rerun, since the new netlist was equal.
+
+The mend (commits 61a9125 and f7336e4): every stamp, of synthesis, of the
+workload activity and of each layout stage, is summed into a file of the
+make's own (``STAMP.new.PID``) and replaces the stamp only by renaming; and
+CI waits for both side jobs before it fails. On the built tree of run tie-1,
+two makes of the three stamps of that chain (activity, synthesis, final
+stage) at once, 40 times: no failure, nothing rebuilt. The same pairs with
+the old rules: three failed calls in the first pairs, stamps of the route,
+ECO and final stages marked changed, and then a pair that started the
+workload trace and two syntheses into one folder, which was stopped.
+
+``.ci/run`` on a clean checkout of commit f7336e4, with ``env -i`` and an
+empty ``HOME`` (02:31 to 02:55 UTC): exit 0 after 1,385 s (23.1 minutes).
+It rebuilt run tie-1's layout byte for byte (final.def e1bac68f...).
+Target times: synthesis 67 s, placement 38 s, the layout to the final stage
+1,217 s, the synthesized netlist's proof 46 s and the early sign-off 200 s
+beside it, the unit benches 259 s, the four-state bench 9 s and the
+sign-off bench with coverage and mutants 288 s in the simulation chain,
+route-check 4 s, then route-check-bad 37 s and the routed netlist's proof
+42 s side by side. The only other work on the machine was the timing census
+below (66 s at two threads).
+
+The port timing comparison, repeated on release 4.1's layout: the setup
+census (``scripts/timing_census.tcl``, bar 1,000 ps, on run tie-1's
+final.odb with its slow SPEF and the 625 ps constraints) against
+sign-off's timing facts of signoff-22 (func, SS), by
+``scripts/compare_slacks.py``: 50,437 endpoints in 26 kinds, 24 within
+2 ps (every internal kind within 1.2 ps; port to register 12.5 ps in the
+flow against 11.2 ps). Two kinds differ, both on the flow's pessimistic
+side and as on release 4.0: register to port, 36.4 ps against 81.9 ps
+(-45.5 ps, at ``m_axis_tvalid``), for the reason given in the area
+recovery record (Flow against sign-off), and ``u_lane_hold``, 198.7 ps
+against 205.1 ps (-6.4 ps). The check therefore fails on those two kinds,
+and the port difference stays open.
+
+The four-state ``ties`` run: the four-state bench (``make
+bench-four-state``) had no ``ties`` case. It has now (commit 3304944). On
+the RTL, with the bench's internal checks: BENCH PASS. With release 4.0's
+``dpc_decide`` in its place the same run fails at cell 0 (``tuser fold
+expected -6 got 0``).
