@@ -56,8 +56,10 @@ Open
 ~~~~
 
 - Placed standard-cell area 17.1 um2 above release 4.0's target.
-- The flow's port timing against sign-off's was not compared again on this
-  layout (41 to 54 ps pessimistic on outputs in release 4.0).
+- The flow's timing of register-to-port paths is pessimistic against
+  sign-off's on this layout as on release 4.0: 36.4 ps in the flow against
+  81.9 ps in sign-off at 625 ps (signoff-22); 24 of 26 kinds of path agree
+  within 2 ps.
 - No register tells release 4.1 from release 4.0 (E2). Open items of
   earlier releases stand (E4, the locked cell limit at twice the
   specification's, three port-invisible mutant survivors and one
