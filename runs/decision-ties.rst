@@ -290,3 +290,41 @@ bench-four-state``) had no ``ties`` case. It has now (commit 3304944). On
 the RTL, with the bench's internal checks: BENCH PASS. With release 4.0's
 ``dpc_decide`` in its place the same run fails at cell 0 (``tuser fold
 expected -6 got 0``).
+
+The release run on a clean checkout: ``make signoff SIGNOFF_FLAGS=--release``
+on a fresh clone of commit 3304944 with no ``build/``, 8 threads, 03:03 to
+05:12 UTC (7,759 s), exit 0. It rebuilt run tie-1's layout byte for byte
+(final.def e1bac68f..., final.odb 459ece70e2b7). Both sign-off runs gave
+SIGNOFF PASS with the release bars against the recorded figures, record
+21 of 21 each:
+
+- signoff-25 (709 ps): 28 passed; setup +78.3 ps, hold +4.3 ps (FF) and
+  +7.5 ps (SS), power 175.69 mW, standard cells 56.34 mW, IR drop 0.92%.
+- signoff-26 (625 ps): 28 passed; setup +10.0 ps, the same hold, power
+  199.05 mW, standard cells 63.82 mW, IR drop 1.04%.
+
+In that clone the lock check was not applicable (it found no lock to
+compare), so each run counts 28 checks where signoff-23 and 24 counted 29.
+``signoff run --only lock`` of both configurations in the project's own
+checkout, whose locked files equal commit 3304944's: PASS (3 of 3 and 2 of
+2 items).
+
+Every own check passed in the same run: SLVT 8.2% of 99,123 cells, 97.9% of
+25,355 flops gated, port registers within 12.1 ps of the mean at the slow
+corner and 9.3 ps at the fast, standard cells 56.31 mW at 709 ps (idle
+5.4%, partial load 29.5%) and 63.80 mW at 625 ps (5.3%, 29.4%), block
+estimates 128.3 and 145.5 mW, the four-state reset
+check on the RTL and the netlist, the scan shift through 16 chains, the
+power breakdown. ``make handoff`` passed its views check, ``make
+handoff-bad`` failed on each of its 10 planted faults, and
+``make port-slack-table-bad`` on both; ``make port-slack-table`` wrote
+``doc/port_slack.rst``, which now names commit 3304944 (the table itself is
+unchanged from the one of 7df22d4+dirty: same layout, same rows).
+
+``.ci/run`` on a clean checkout of commit cf0407a (documents only after
+3304944), with ``env -i`` and an empty ``HOME``, 05:03 to 05:26 UTC, the
+first nine minutes beside the end of the release run (its hand-off): exit
+0 after 1,359 s. It rebuilt the same layout (final.def e1bac68f...), and
+its four-state bench ran the ``ties`` case (pass). Target times: the layout
+to the final stage 1,185 s, route-check-bad 46 s, the routed netlist's
+proof 53 s.

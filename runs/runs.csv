@@ -62,3 +62,6 @@ signoff-22,09c22e1,sign-off at 625 ps (release 4.1 layout of run tie-1; record),
 signoff-23,8bcf9d4,sign-off at 709 ps (release 4.1; --release against the record),78.3,0,4.3,0,0,69515,99123,decision-ties.rst
 signoff-24,7df22d4,sign-off at 625 ps (release 4.1; --release against the record),10.0,0,4.3,0,0,69515,99123,decision-ties.rst
 ci-race-fix,f7336e4,.ci/run on a clean checkout (release 4.1 layout rebuilt; 1385 s),10.0,0,4.3,0,0,69515,99123,decision-ties.rst
+signoff-25,3304944,sign-off at 709 ps (release 4.1; clean make signoff --release; layout rebuilt byte for byte),78.3,0,4.3,0,0,69515,99123,decision-ties.rst
+signoff-26,3304944,sign-off at 625 ps (release 4.1; clean make signoff --release; layout rebuilt byte for byte),10.0,0,4.3,0,0,69515,99123,decision-ties.rst
+ci-docs,cf0407a,.ci/run on a clean checkout (release 4.1 layout rebuilt; 1359 s),10.0,0,4.3,0,0,69515,99123,decision-ties.rst
