@@ -215,7 +215,7 @@ checkout (one was started on commit 09c22e1 and stopped in its clock tree
 stage, because its sign-off would have compared release 4.0's recorded
 figures), ``scripts/compare_slacks.py`` on the new layout, and the
 four-state ``ties`` run (the ``ties`` run is in the sign-off bench,
-two-state).
+two-state). All three were run after the release (below).
 
 ``make checks-bad`` on run tie-1's layout first stopped at the reset
 check's planted fault: it named the flop ``u_egress.m_axis_tvalid``, which
