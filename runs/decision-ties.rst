@@ -328,3 +328,12 @@ first nine minutes beside the end of the release run (its hand-off): exit
 its four-state bench ran the ``ties`` case (pass). Target times: the layout
 to the final stage 1,185 s, route-check-bad 46 s, the routed netlist's
 proof 53 s.
+
+``.ci/run`` on a clean checkout of commit 7df22d4 (tag v4.1), with the
+old stamp rules, ``env -i`` and an empty ``HOME``, 05:30 to 05:52 UTC,
+alone: exit 0 after 1,291 s, the same layout (final.def e1bac68f...). The
+race showed there too: both routed checks printed "synthesis: inputs
+changed" and synthesis ran again (05:50:42 to 05:51:22 UTC), and the run
+passed because the netlist came out equal and neither make's stamp rename
+failed. CI on that commit can therefore fail in the same way as the
+landing's run did; from commit f7336e4 on it cannot.

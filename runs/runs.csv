@@ -65,3 +65,4 @@ ci-race-fix,f7336e4,.ci/run on a clean checkout (release 4.1 layout rebuilt; 138
 signoff-25,3304944,sign-off at 709 ps (release 4.1; clean make signoff --release; layout rebuilt byte for byte),78.3,0,4.3,0,0,69515,99123,decision-ties.rst
 signoff-26,3304944,sign-off at 625 ps (release 4.1; clean make signoff --release; layout rebuilt byte for byte),10.0,0,4.3,0,0,69515,99123,decision-ties.rst
 ci-docs,cf0407a,.ci/run on a clean checkout (release 4.1 layout rebuilt; 1359 s),10.0,0,4.3,0,0,69515,99123,decision-ties.rst
+ci-tag,7df22d4,.ci/run on a clean checkout of the v4.1 commit (old stamp rules; synthesis rerun by the race; 1291 s),10.0,0,4.3,0,0,69515,99123,decision-ties.rst
